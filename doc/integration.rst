@@ -1,0 +1,104 @@
+Sanicle-PGE integration notes
+=============================
+
+Sanicle-PGE is delivered as one hard block, ``pge``, for each of the controller's four printheads. This note gives what
+the chip team needs to place it, feed it and close timing around it.
+
+Placement and pins
+------------------
+
+The outline is a rectangle about 3:2, long east to west. Signals use M2 to M7 and the block's supplies reach up to M9, so
+the chip's own routing may cross the block only on M8 and M9 between the block's straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - faces
+   * - west
+     - ``m_axi_*``
+     - the memory controller's port for this engine
+   * - east
+     - ``out_*``
+     - the head data formatter
+   * - south
+     - ``apb_*``, ``irq``, ``pclk``, ``presetn``, ``rst_n``, ``scan_*``, ``test_mode``
+     - the configuration bus and the test controller
+   * - northwest corner
+     - ``clk``
+     - the memory controller's clock divider
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.0 GHz from the memory controller's divider and enters at the northwest corner. The block's own tree
+reaches every register within 350 ps of the pin, with at most 80 ps of skew, so the chip-level tree should balance the
+block as one sink at its ``clk`` pin with that insertion delay. ``pclk`` runs at 100 MHz and is asynchronous to ``clk``.
+
+Both resets are asserted low and may be asynchronous at the pins. Each is synchronized inside the block. ``rst_n`` must stay
+low for at least 30 ns and ``presetn`` for at least 30 ns. The AXI interconnect port of the engine must be reset together
+with ``rst_n``, because the block abandons every burst in flight when its core resets.
+
+The port budgets are counted from the mean clock arrival at the block's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - input delay
+     - output delay
+   * - ``m_axi_*``
+     - 400 ps
+     - 400 ps
+   * - ``out_*``
+     - 450 ps
+     - 450 ps
+   * - ``apb_*``, ``irq``
+     - 5 ns
+     - 5 ns
+
+The fixed AXI fields that are not ports (ARLEN 3, ARSIZE 5, ARBURST INCR) are tied at the interconnect port.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. Its grid ends in a mesh on M8 and M9. The package bumps above the block are
+expected on a 40 um pitch for each rail. The block's IR-drop analysis feeds each rail at every bump site of that pitch, on
+the M9 straps under the bump, so a chip that places the bumps further apart must repeat the analysis. The block's static
+drop is held to 2% of the supply at its own feed points. The chip's own drop from bump to pad comes on top, so the chip
+budget must leave room for it.
+
+Test
+----
+
+Full scan covers both clock domains in separate chains: seven chains on ``clk`` and one on ``pclk``, each with its own
+``scan_in`` and ``scan_out`` bit. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high. In ``test_mode`` both reset
+synchronizers are bypassed, so the reset pins act on the registers directly during capture. Spare cells sit on a grid in
+every region for metal-only changes.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``build/views/pge.gds``
+   * - abstract
+     - ``build/views/pge.lef``
+   * - timing, one file per corner
+     - ``build/views/pge_<corner>.lib``
+   * - netlist
+     - ``build/views/pge.v``
+   * - parasitics
+     - ``build/views/pge_<corner>.spef``
+   * - constraints
+     - ``constraints/pge_func.sdc``, ``constraints/pge_shift.sdc``
+
+Each timing view is written in an OpenROAD session with only its own corner loaded, so the fast view never carries the
+slow corner's clock-to-output delays.

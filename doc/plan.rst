@@ -1,0 +1,315 @@
+Sanicle-PGE plan
+================
+
+Sanicle-PGE is the pass gather engine of one printhead: it reads the band rows that the head's 64 nozzles cover, one
+128-byte burst per nozzle row and tile, parks them in a two-tile buffer, turns each tile into columns through a register
+transpose, applies the pass mask and streams two columns of 64 nozzles per beat to the head data formatter. One 256-bit
+beat comes in and one goes out every ``clk`` cycle, 32 GB/s at 1.0 GHz, which matches the LPDDR5-8000 x32 channel that
+each engine owns. The ports, registers and the outcome of every conflict are in the interface document; this document
+gives how the block is built and why its sizes are what they are.
+
+The block is hardened flat as level ``pge``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - clock
+     - function
+   * - ``pge_apb``
+     - ``pclk``
+     - APB4 completer, ID register, request side of the register crossing
+   * - ``pge_bridge``
+     - ``clk``
+     - acknowledge side of the crossing, core registers, pass-list and mask access ports, interrupt
+   * - ``pge_seq``
+     - ``clk``
+     - pass sequencer, pass-list SRAM, gather address generation, gather queue
+   * - ``pge_fill``
+     - ``clk``
+     - read credits, AXI AR and R channels, slot table, R skid buffer, group ownership, tile buffer writes
+   * - ``pge_tile_buffer``
+     - ``clk``
+     - eight 256x64 banks in two groups, write and read rotation
+   * - ``pge_xpose``
+     - ``clk``
+     - strip reader, read holding buffer, write-through and read-back, staging array, column select
+   * - ``pge_mask``
+     - ``clk``
+     - four 256x128 mask banks and the mask AND
+   * - ``pge_out``
+     - ``clk``
+     - output skid buffer at the east pins
+   * - ``pge_sram_*``, ``pge_clock_gate``, ``pge_sync``, ``pge_reset_sync``
+     - either
+     - wrappers around the kit's SRAMs, clock gate and flip-flops
+
+Fixed geometry
+--------------
+
+An input beat is 128 pixels of one row and a tile row is 512 columns, so one burst of four beats carries one tile row and
+a tile is 64 bursts or 256 beats. An output beat is two columns of 64 nozzles, so a tile also leaves as 256 beats. Band
+base and row stride are multiples of 128 bytes and tiles start on 512-column boundaries, so every burst is 128-byte aligned
+and never crosses a 4 KB boundary.
+
+Pass sequencer
+--------------
+
+A start reads descriptor ``CTRL.FIRST`` (two pass-list words, one cycle each). The sequencer then forms the row step
+``INTERLEAVE * STRIDE`` by shift and add, one multiplier bit per cycle (8 cycles), so no multiplier sits in a 1 ns path.
+For each tile it walks the 64 nozzles, adding the row step to a 40-bit row address each cycle, and pushes one gather per
+cycle into a four-entry registered queue that runs to the west column. A gather carries the burst address, the nozzle row,
+a first flag (nozzle 0, the first gather of a tile), the pass's mask bank and a last flag (the tile is the last of its
+pass). The next descriptor is read while the last tile's gathers drain from the queue. The queue is far faster than the
+credits, which allow one gather every four cycles on average, so the descriptor step never shows at the output.
+
+The walk ends after the descriptor with ``LAST`` set or after entry 63. ``BUSY`` stays set until the last beat of the walk
+has left the output port. The pass list SRAM's port is the sequencer's while ``BUSY`` is set and the APB's otherwise.
+
+Per mask bank the sequencer keeps a count of passes in flight, raised when a descriptor that selects the bank is loaded
+and lowered when ``out_last`` of that pass is accepted. A bank with a count of zero is free for APB access.
+
+Fill scheduler and read credits
+-------------------------------
+
+Each gather takes a free ID as its credit. A slot table indexed by ID holds the tile group, the nozzle row and the count of
+beats received. The input register takes RID, RLAST, RRESP and RDATA straight from the pins. In the next cycle the slot is
+looked up and the beat is written into the R skid buffer with its resolved place (group, row, beat number) beside the data.
+The RLAST beat frees its credit in the same cycle, and the credit can be issued again in the next one. A beat waiting in the
+skid buffer therefore never needs its slot again, which is what makes reuse safe when IDs interleave (review finding R4).
+
+Issue is decided on a registered count of free credits. A0 issues when ``count != 0``. The first gather of a tile also
+allocates the tile's group, and it may issue only when
+
+* the group's previous tile (two tiles back) is complete, that is all its 256 beats are written, and
+* the group has no tile waiting for it already.
+
+The first rule prevents a deadlock: without it a beat of tile ``k + 2`` could wait at the head of the skid buffer for a
+group whose tile ``k`` still lacks a beat behind it. The A1 change to "four free credits for a first gather" is
+``first ? |count[5:2] : |count`` on these live nets.
+
+Group ownership
+~~~~~~~~~~~~~~~
+
+Each group is in one of these states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+   * - ``IDLE``
+     - no tile
+   * - ``FILL``
+     - a tile is allocated and its beats are written as they come
+   * - ``FULL``
+     - all 256 beats are written; the strip reader owns the group until it issues the tile's last strip read
+   * - ``FULL`` with a reservation
+     - as ``FULL``, and the next tile for the group is allocated; its beats wait at the head of the skid buffer
+
+The reader releases a group in the cycle after it issues the last strip read, and the waiting tile's beats may be written
+in that cycle. A first gather that allocates a group in the cycle of its release sees the released state, so the group goes
+straight to ``FILL`` for the new tile. A group is never written and read in the same cycle, because every bank has one port. The release comes
+only after the last strip read is issued, and issued reads never repeat (see the holding buffer below), so no write can
+meet an unfinished read.
+
+Tiles alternate between groups in issue order. The reader takes them in the same order, so the tile next due for output is
+always the one in the group that the reader did not read last.
+
+Tile buffer
+-----------
+
+Group 0 (banks 0 to 3) and group 1 (banks 4 to 7) each hold one tile. A 64-bit word holds 32 consecutive pixels of one row.
+Word ``w`` (0 to 15) of row ``r`` lies in bank ``(w + r) mod 4`` of its group at address ``{r, w[3:2]}``. A beat ``b`` of row
+``r`` brings words ``4b`` to ``4b + 3``, which land in four different banks at address ``{r, b}`` after a rotation by
+``r mod 4``. A strip read takes word ``s`` of rows ``4t`` to ``4t + 3``, which also lie in four different banks, at addresses
+``{4t + i, s[3:2]}``, and is rotated back by ``s mod 4``. So both a row write and a column read use all four banks of a group
+once.
+
+Transpose
+---------
+
+Staging depth
+~~~~~~~~~~~~~
+
+A strip of 32 columns cannot leave until all 64 rows of it have been read, and each read brings 32 pixels of one row. So
+64 by 32 pixels (4,096 bits) must be resident, which is two arrays of 64 nozzles by 16 columns. Sixteen columns per array is
+the smallest depth at which one beat per cycle holds, and eight would halve the rate. The staging parameter is therefore 16.
+
+Staging array
+~~~~~~~~~~~~~
+
+The staging is a 16 by 16 grid of blocks, each 4 nozzles by 2 columns (16 flip-flops). The reader reads a strip in 16
+cycles, one row group of 4 nozzles per cycle, while the previous strip leaves in 16 cycles, one column pair per cycle.
+Even strips are stored as written, so row group ``t`` fills block row ``t``. Odd strips are stored block-transposed, so row
+group ``t`` fills block column ``t``. In both cases the blocks that a strip fills in its ``t``-th line are the ones that the
+previous strip emptied in its ``t``-th beat, so the 64 by 32 array carries the stream without a spare copy. A tile has 16
+strips, so strip 0 of every tile is even.
+
+Each block has a 2:1 data select and its own clock gate (256 gates), and each nozzle row of a block (4 flip-flops) loads on
+its own enable as a hold leg inside the gated block, because the strip-0 write-through writes one nozzle row at a time
+(review finding R1). Each 16-bit output segment selects among the 31 blocks of its block row and block column.
+
+A staging line ``t`` may be written only once the previous strip's beat ``t`` has been taken by the mask stage. The line
+counter of the writer and the beat counter of the reader of the staging are compared every cycle.
+
+Read holding buffer
+~~~~~~~~~~~~~~~~~~~
+
+The reader issues a strip read only when there is room for its data in a three-line holding buffer between the banks and
+the staging, counting the reads still in flight. Returned data is always captured, so an issued strip read never repeats,
+and the reader may release a group as soon as its last read is issued. A stalled sink then only stops the reader, never a
+bank (second review, case 1).
+
+Write-through and read-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without contention the first output beat must follow a completed tile within 13 cycles, and a strip read alone takes 16. The
+staging is empty when the reader has no strip in progress and the last strip written has left. While it is empty, the tile
+next due for output writes word 0 of each of its landing beats 0 into its staging row as well, and a 64-bit staged mask
+records the row. Only that tile may write through, never a younger one, even when beats return out of order (review
+finding R2).
+
+When the staging empties while the next tile is still filling, its strip-0 rows that landed earlier are read back from its
+group, one line (four rows) a cycle. A read-back takes priority over the skid buffer, which holds its head beat for that
+cycle if the beat is for the same group. At most 16 reads are needed. Read-back must not wait for cycles without writes,
+since with data returning every cycle that would let the tile complete into an empty staging with rows missing. When the tile completes with all 64 rows staged, the output
+starts at once and the reader begins at strip 1 (review finding R3). A tile that completes with rows missing is read from
+strip 0 as usual.
+
+After the first tile of a run from idle, the output pauses once for about 16 cycles, because the second tile's strip 0
+must be read from its group (review finding R9). In steady state there is no gap: the reader moves from the last strip
+read of one tile to the first of the next in consecutive cycles, and a released group is written in the next cycle.
+
+Mask apply and output
+---------------------
+
+The tile's mask bank and last flag travel with it from allocation to its beats. The mask word for beat ``j`` is read in
+the cycle the beat leaves the staging, from the selected bank only, and ANDed with the drops in the next cycle. If that
+stage stalls, the read repeats with ``ce_in`` high, since the mask bank is not written while in use. The output skid buffer
+at the east pins has two entries. Its ready towards the mask stage is a register, and ``out_ready`` only steers the two
+entries, so no combinational path runs between stream ports.
+
+The kit's SRAM simulation models drive X on a cycle without ``ce_in``, OR each write into the old word, and the 128x64
+model is an empty stub. The wrappers therefore stand on our own behavioural models of the macros (review finding R8), and
+no unit relies on a macro holding its output.
+
+Register crossing
+-----------------
+
+The APB side latches address, write data and direction and raises a request, which it holds until the acknowledge
+arrives. The core synchronizes the request in two flip-flops, performs the access and raises the acknowledge with the read
+data and the error flag, which it holds until it sees the request low. Both sides sample the other's held data only after
+their synchronizer says so, and the data paths are bounded by ``set_max_delay``. Pass-list and mask writes of 32 bits are
+read, merged and written back as whole SRAM words, in consecutive cycles of a bank that the datapath does not use.
+
+The core keeps a flag that it has seen the request low since its reset, and acts on a rising request only with that flag
+set, so a request raised before a core reset is never carried out afterwards (review finding R5). The core's reset state
+is synchronized to ``pclk``. While the APB side sees the core in reset it completes every core-side access with PSLVERR.
+``rst_n`` is held low for at least three ``pclk`` periods, so the APB side always sees a core reset.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - kind
+     - value
+   * - ``clk``
+     - core clock, root at the northwest corner
+     - 1.0 ns in ``func``, 10 ns in ``shift``
+   * - ``pclk``
+     - APB clock, asynchronous to ``clk``
+     - 10 ns in both modes
+   * - ``func``
+     - functional mode
+     - ``scan_en`` 0, ``test_mode`` 0
+   * - ``shift``
+     - scan shift at 100 MHz
+     - ``scan_en`` 1, ``test_mode`` 1
+
+Every flip-flop uses a synchronous reset, because the kit's scan flip-flops have no asynchronous reset. Each reset passes
+through a two-stage synchronizer with asynchronous assertion, and then through two ordinary flip-flops before it drives any
+synchronous reset, so that both its assertion and its release reach the core on a clock edge and are timed as ordinary
+paths (second review, case 2). The core registers therefore enter reset two to three ``clk`` cycles after ``rst_n`` falls
+and leave it on the fourth edge after it rises. The asynchronous output of the synchronizer also gates ARVALID, RREADY
+and ``out_valid`` directly, so those ports fall as soon as the reset does. The APB side is built the same way on ``pclk``,
+with PREADY gated.
+
+Floorplan
+---------
+
+Data moves west to east, and the SRAMs sit where the buses need them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west column
+     - AXI pins, R input register and skid buffer, credit loop, write rotation, next to the clock root
+   * - tile bank rows
+     - group 0 as a row of four banks against the north edge, group 1 against the south edge, the staging array between them
+   * - mask channel
+     - mask AND and the mask-select mux
+   * - mask row
+     - four mask banks in a row, centred north to south
+   * - east column
+     - output skid buffer and the stream pins
+   * - southeast
+     - pass-list SRAM, sequencer, register crossing and APB logic, by the APB pins
+
+The kit's SRAM pins all lie on one M4 edge, so SRAMs stay in R0 or MY, in back-to-back pairs whose pin edges face a channel
+of about 8 um. The channel holds the hold buffers that every SRAM input needs (about 50 ps at every corner). The write bus
+and the output bus cross the SRAMs on M5 to M7, with a register stage at the east pins. Signals are routed on M2 to M7,
+with M1 used only inside cells, so that a metal-only change never needs an M1 edit. M8 and M9 carry only power.
+
+Starting utilization is the standard-cell area after scan insertion over the placeable area, which is the core less the
+SRAM footprints and their pin channels, and it is 48% at the first placement.
+
+Clock tree
+----------
+
+The tree starts at ``clk`` at the northwest corner and must reach the east edge, which is farthest, within 350 ps at every
+corner with no more than 80 ps of skew. A trunk on M6 and M7 at double width and spacing runs from the corner to the centres
+of the west, middle and east regions, and the tree builder works below it. SRAM clock pins are taken off the macro tree and
+hung on the register tree, since the builder would otherwise clock them well ahead of their flip-flops. The staging's 256
+block gates are balanced as one group.
+
+Power
+-----
+
+Rails run on M1 and M2, straps on M3 to M7 as the grid needs, and a dense mesh on M8 and M9. SRAMs get M5 straps over their
+M4 pins. Static IR drop is held within 2% per rail, with 5 mW for each tile bank, 3 mW for each mask bank and 1 mW for the
+pass-list SRAM, and the cells' power from the workload run. The supplies enter from the package bumps above the block,
+modelled as feed points on the M9 straps at every bump site on a 40 um pitch for each rail.
+
+Test and spare cells
+--------------------
+
+Full scan covers both domains in separate chains, so no lockup latch is needed. The scan ports stand in the RTL, with
+``scan_out`` low until insertion. Plain flip-flops are swapped for the kit's scan flip-flops before placement and stitched
+by location after it. Clock gates are the kit's ICG with the test enable on ``scan_en``.
+
+Spare clusters (NAND2, NOR2, inverter, AO22, AOI22 and two scan flip-flops, since the kit has no mux cell) are placed on a
+grid in every region after global placement, within 2% of the cell area. Spare flip-flops hang on existing ungated leaf
+nets, so that a flip-flop used in a later metal change is clocked every cycle, and they are stitched into the chains. The
+``pclk`` leaf nets exist only in the APB region, so the ``pclk`` spares sit there.
+
+Metal-only changes
+------------------
+
+Two changes wait for a later metal-only revision (A1), each under 30 gates on spare cells and on M2 and above:
+
+1. A new tile's first gather issues only when at least four read credits are free. A0 issues on a registered free count
+   and uses the first-gather flag to allocate the group, so the change is ``first ? |count[5:2] : |count``.
+2. A sticky status bit records an output underrun: it sets when the sink is ready and no beat is offered between the first
+   and the last beat of a run, except during the one start-up pause after a run's first tile, which is excused by the
+   datapath's second-tile flag. It is cleared by writing 1 and read through the existing status path. An earlier
+   definition (the next tile not yet complete) set the bit on every start and missed gaps of up to 16 cycles, because a
+   tile can be complete while its first strip is still being read (second review, case 3).
