@@ -274,9 +274,10 @@ return bursts roughly in issue order. Out of order return is always correct and 
 Output stream
 -------------
 
-``out_valid``, ``out_data`` and ``out_last`` hold until ``out_ready``. ``out_ready`` is registered inside the block before
-it selects anything, so no combinational path runs between stream ports and ``out_valid`` never depends on ``out_ready`` in
-the same cycle. The sink may hold ``out_ready`` low for any number of cycles.
+``out_valid``, ``out_data`` and ``out_last`` hold until ``out_ready``. All three come straight from registers, and
+``out_ready`` only chooses between the two prepared next values of those registers, so no combinational path runs between
+stream ports and ``out_valid`` never depends on ``out_ready`` in the same cycle. The sink may hold ``out_ready`` low for any
+number of cycles.
 
 Throughput and latency
 ----------------------

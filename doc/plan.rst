@@ -177,8 +177,8 @@ When the staging empties while the next tile is still filling, its strip-0 rows 
 group, one line (four rows) a cycle. A read-back takes priority over the skid buffer, which holds its head beat for that
 cycle if the beat is for the same group. At most 16 reads are needed. Read-back must not wait for cycles without writes,
 since with data returning every cycle that would let the tile complete into an empty staging with rows missing. When the tile completes with all 64 rows staged, the output
-starts at once and the reader begins at strip 1 (review finding R3). A tile that completes with rows missing is read from
-strip 0 as usual.
+starts at once and the reader begins at strip 1 (review finding R3). A tile that completes with rows still missing first
+finishes its read-back, which is never slower than reading strip 0 again, and then starts at strip 1.
 
 After the first tile of a run from idle, the output pauses once for about 16 cycles, because the second tile's strip 0
 must be read from its group (review finding R9). In steady state there is no gap: the reader moves from the last strip
@@ -190,8 +190,8 @@ Mask apply and output
 The tile's mask bank and last flag travel with it from allocation to its beats. The mask word for beat ``j`` is read in
 the cycle the beat leaves the staging, from the selected bank only, and ANDed with the drops in the next cycle. If that
 stage stalls, the read repeats with ``ce_in`` high, since the mask bank is not written while in use. The output skid buffer
-at the east pins has two entries. Its ready towards the mask stage is a register, and ``out_ready`` only steers the two
-entries, so no combinational path runs between stream ports.
+at the east pins has two entries. Its ready towards the mask stage is a register, and ``out_ready`` only chooses between
+prepared next values of the output registers, so no combinational path runs between stream ports.
 
 The kit's SRAM simulation models drive X on a cycle without ``ce_in``, OR each write into the old word, and the 128x64
 model is an empty stub. The wrappers therefore stand on our own behavioural models of the macros (review finding R8), and
