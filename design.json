@@ -83,8 +83,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/pge_func.sdc",
-      "constraints/pge_shift.sdc"
+      "constraints/pge_func.sdc"
     ]
   },
   "goal": null,
