@@ -241,6 +241,52 @@ and leave it on the fourth edge after it rises. The asynchronous output of the s
 and ``out_valid`` directly, so those ports fall as soon as the reset does. The APB side is built the same way on ``pclk``,
 with PREADY gated.
 
+Sizes and margins
+-----------------
+
+The plan's estimate was about 50,000 cells and 7,000 um2 of standard cells. The first synthesis of the full design (RVT
+cells at the slow corner, flip-flops not yet scan) gives 40,450 cells and 5,630 um2 of standard cells, so the planned size
+is corrected to about 41,000 cells. The transpose is more than half of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - note
+   * - ``pge_xpose`` with the staging
+     - 22,559
+     - 4,096 staging flip-flops, 256 block gates, the 31-way column select
+   * - ``pge_fill``
+     - 6,023
+     - slot table, R input register and skid buffer, credit loop
+   * - ``pge_tile_buffer``
+     - 3,765
+     - write and read rotation around the eight banks
+   * - ``pge_mask``
+     - 3,005
+     - mask AND and bank select
+   * - ``pge_seq``
+     - 2,153
+     - descriptor registers, row step, gather queue
+   * - ``pge_out``
+     - 1,391
+     - two-entry skid buffer
+   * - ``pge_bridge`` and ``pge_apb``
+     - 1,518
+     - crossing, registers, read-merge-write
+
+Swapping the 8,890 flip-flops for scan flip-flops takes the standard-cell area to 6,189 um2. The SRAMs take 11,597 um2
+(eight 16.72 by 42, four 16.72 by 84 and one 16.72 by 21.6) and their pin channels 4,205 um2. At 48% the placeable area
+is 12,893 um2, which gives a core of 207.8 by 138.2 um (1.50:1). Two tile-bank rows of 42 um and the staging between them
+fill the height, and the west column, the four bank columns, the mask row and the east column fill the width.
+
+The tile-to-output bound has 13 cycles against the 8 that the pipeline takes: the last beat passes the input register, the
+skid buffer and the bank write (3 cycles), the reader promotes the staged strip (2 cycles), and the beat passes the
+staging select, the mask AND and the output register (3 cycles). The throughput figure has 1% of margin, which the one
+start-up pause of 16 cycles takes 0.4% of over a pass of 16 tiles. Every other transition between tiles must be free of
+bubbles, so that margin is not spent anywhere else.
+
 Floorplan
 ---------
 

@@ -91,3 +91,46 @@ modes = ["shift"]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_reg"]
+reason = "the APB request is a level held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.acknowledge_reg", "u_bridge.core_ready_reg", "u_bridge.interrupt_reg"]
+reason = "acknowledge, core reset state and interrupt are levels held for several pclk cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address[*]_reg", "u_apb.request_data[*]_reg", "u_apb.request_write_reg"]
+reason = "held from before the request rises until the acknowledge returns; the core samples them after its request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.acknowledge_data[*]_reg", "u_bridge.acknowledge_error_reg"]
+reason = "held while the acknowledge is high; the APB side samples them after its acknowledge synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_en"]
+reason = "test controls, static in every mode: low in func, high through a whole shift"
+
+# netlist structure
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_araddr[6]"]
+reason = "every burst is 128-byte aligned, so the low address bits are zero; the port stays 40 bits wide for the interconnect"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB accesses are whole 32-bit words, so the byte offset is ignored"
