@@ -1,0 +1,26 @@
+# Project checks: the sign-off command's early groups, the project's own scripts, and CI
+
+SIGNOFF := signoff run signoff/pge.toml -j $(THREADS)
+
+.PHONY: ci ci-function ci-early ci-own check-four-state check-model
+
+# Bench, coverage and mutants on the RTL
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+
+# Constraints and taps on the placed database
+ci-early: $(OUT)/4_place.odb
+	$(SIGNOFF) --early $< --out build/signoff/ci-early
+
+check-four-state:
+	bash tests/four_state/run.sh
+	bash tests/four_state/run_fault.sh
+
+check-model:
+	python3 -m pytest -q model
+
+ci-own: check-model check-four-state check-floorplan check-floorplan-case
+
+# The README's test command
+ci: ci-function ci-flow ci-early ci-own
+	@echo "ci: 4 passed, 0 failed"

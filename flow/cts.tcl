@@ -1,0 +1,133 @@
+# Clock tree and repair on propagated clocks
+source flow/setup.tcl
+source flow/repair.tcl
+source flow/report.tcl
+read_design $::env(OUT_DIR)/5_0_gates.odb
+
+set ::pge_scan_free 1
+read_sdc constraints/pge_func.sdc
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+# The split clock gates stand where their registers are, and get legal sites here
+detailed_placement
+
+# SRAM clock pins leave the net before the tree is built and join the register tree after it.
+# The builder would otherwise give them a macro tree of their own, clocked well ahead of their
+# flip-flops, and hold repair would pay for the difference at every SRAM input.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    [$inst findITerm clk] disconnect
+    lappend srams $inst
+  }
+}
+
+estimate_parasitics -placement
+# The builder is kept from padding the register tree to the gated branches' estimated depth: its
+# delay buffers put 125 ps on every ungated register and overshot the gated ones by 150 ps.
+clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr root_only -no_insertion_delay
+
+# Root nets at double width and spacing, in place of the builder's double spacing alone
+create_ndr -name clock_root -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set root_rule [$block findNonDefaultRule clock_root]
+set root_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getNonDefaultRule] ne $root_rule} {
+    $net setNonDefaultRule $root_rule
+    incr root_nets
+  }
+}
+puts "clock root nets at double width and spacing: $root_nets"
+
+# Leaf nets of the ungated clk tree: a tree buffer's output that reaches flip-flops, with no
+# clock gate between it and the port
+proc ungated {net block} {
+  while {[$net getName] ne "clk"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 1
+}
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set flops 0
+  foreach iterm [$net getITerms] {
+    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  if {$flops > 0 && [ungated $net $block]} {
+    lappend leaves $inst
+  }
+}
+puts "ungated clk leaf buffers: [llength $leaves]"
+
+# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the
+# nearest ungated leaf, so that it is clocked with the registers around it
+set leaf_buffer [lindex $::env(CLOCK_BUFFERS) 0]
+set dbu [$block getDbUnitsPerMicron]
+foreach sram $srams {
+  set pin [[$sram findITerm clk] getBBox]
+  set best ""
+  set distance 1e12
+  foreach leaf $leaves {
+    set box [$leaf getBBox]
+    set d [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
+    if {$d < $distance} {
+      set distance $d
+      set best $leaf
+    }
+  }
+  set name "[$sram getName]_clock"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] $name]
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$sram findITerm clk] connect $net
+  set x [expr {[$sram getOrient] eq "R0" ? [$pin xMin] - 2 * $dbu : [$pin xMax] + $dbu}]
+  $buffer setLocation $x [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clocked beside %s, %.1f um away" [$sram getName] [$best getName] [expr {$distance / double($dbu)}]]
+}
+global_connect
+detailed_placement
+
+# Timing on the built tree: the port budgets now count from the mean arrival
+set ::clock_tree_built 1
+read_sdc constraints/pge_func.sdc
+estimate_parasitics -placement
+report_clock_latency > $::env(REPORT_DIR)/5_cts_latency.rpt
+
+repair_setup
+
+# Hold at the fast corner, SRAM inputs included (their Liberty asks for 50 ps). The kit's hold
+# buffers are freed for this, since a plain buffer chain runs out of room in the pin channels.
+set_dont_use {*_L *_SL}
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40 -repair_tns 100
+if {[sta::worst_slack -max] < 0} {
+  repair_setup
+}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+stage_report 5_cts
+write_db $::env(OUT_DIR)/5_cts.odb

@@ -1,0 +1,22 @@
+# Fill, final database, netlist and DEF
+source flow/setup.tcl
+source flow/report.tcl
+read_design $::env(OUT_DIR)/6_2_droute.odb
+
+set ::clock_tree_built 1
+read_sdc constraints/pge_func.sdc
+
+# Filler cells in every gap of the rows. Decap cells are left out, since the wires are already
+# drawn and a decap's M1 can break their spacing.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+set out $::env(OUT_DIR)
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog -remove_cells [get_lib_cells {FILLER* TAPCELL*}] $out/6_final.v
+
+# Timing on extracted parasitics, one rule set for both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+stage_report 6_final

@@ -1,0 +1,36 @@
+# Global route, repair on its parasitics, antennas
+source flow/setup.tcl
+source flow/repair.tcl
+source flow/report.tcl
+read_design $::env(OUT_DIR)/5_cts.odb
+
+set ::clock_tree_built 1
+read_sdc constraints/pge_func.sdc
+
+# Signals on M2 to M7, the clock from M4 up, every layer derated alike
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
+set reports $::env(REPORT_DIR)
+global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_congestion.rpt -verbose
+
+# Repair on routed estimates, then the moved cells are routed again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_setup
+set_dont_use {*_L *_SL}
+unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+repair_timing -hold -hold_margin 0 -max_buffer_percent 40 -repair_tns 100
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair.rpt
+
+# Antennas after global route. The kit's LEF may state no rules, which leaves nothing to repair.
+if {[check_antennas -report_file $reports/6_1_antennas.rpt]} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_antennas -report_file $reports/6_1_antennas.rpt
+}
+global_connect
+estimate_parasitics -global_routing
+stage_report 6_1_groute
+write_db $::env(OUT_DIR)/6_1_groute.odb
