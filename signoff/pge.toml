@@ -134,3 +134,11 @@ reason = "every burst is 128-byte aligned, so the low address bits are zero; the
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "APB accesses are whole 32-bit words, so the byte offset is ignored"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
