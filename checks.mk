@@ -19,7 +19,12 @@ check-four-state:
 check-model:
 	python3 -m pytest -q model
 
-ci-own: check-model check-four-state check-floorplan check-floorplan-case
+ci-own: check-model check-four-state check-floorplan check-floorplan-case ci-own-placed
+
+# Scan flush, spare cells and SLVT share on the placed database, and the faults that each must catch there
+ci-own-placed: $(OUT)/4_place.odb
+	$(MAKE) check-vt check-spares check-scan-flush DB=4_place
+	$(MAKE) fault-removed-spares fault-gated-spare fault-swapped-scan DB=4_place
 
 # The README's test command
 ci: ci-function ci-flow ci-early ci-own
