@@ -34,8 +34,9 @@ SCAN_CHAINS   ?= 7
 
 # Clock tree
 CLOCK_GATE_GROUP ?= 32
-CLOCK_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-CLOCK_ROOT_BUFFER ?= BUFx12_ASAP7_75t_L
+CLOCK_GATE_CELL ?= ICGx4_ASAP7_75t_SL
+CLOCK_BUFFERS ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+CLOCK_ROOT_BUFFER ?= BUFx12_ASAP7_75t_SL
 HOLD_MARGIN   ?= 5
 
 # Routing
@@ -54,13 +55,14 @@ export OUT_DIR := $(OUT)
 export REPORT_DIR := $(REPORTS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts route final picture ci-flow check-constraints check-floorplan check-floorplan-case clean FORCE
+.PHONY: synth floorplan pdn place cts groute route final picture ci-flow check-constraints check-floorplan check-floorplan-case clean FORCE
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 pdn: $(OUT)/3_pdn.odb
 place: $(OUT)/4_place.odb
 cts: $(OUT)/5_cts.odb $(REPORTS)/5_cts_clock_slow.txt
+groute: $(OUT)/6_1_groute.odb
 route: $(OUT)/6_2_droute.odb
 final: $(OUT)/6_final.gds $(REPORTS)/6_final_clock_slow.txt
 $(OUT)/6_final.odb: $(OUT)/6_final.gds
@@ -88,10 +90,13 @@ $(STAMPS)/place.sha: $(OUT)/3_pdn.odb FORCE
 
 $(STAMPS)/cts.sha: $(OUT)/4_place.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/scripts/split_clock_gates.py flow/cts.tcl flow/repair.tcl flow/report.tcl \
-	  flow/clock_report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(CLOCK_GATE_GROUP) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(HOLD_MARGIN))
+	  flow/clock_report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(CLOCK_GATE_GROUP) $(CLOCK_GATE_CELL) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(HOLD_MARGIN))
 
-$(STAMPS)/route.sha: $(OUT)/5_cts.odb FORCE
-	$(call hash_inputs,$< flow/setup.tcl flow/global_route.tcl flow/detail_route.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(ROUTE_ADJUSTMENT))
+$(STAMPS)/groute.sha: $(OUT)/5_cts.odb FORCE
+	$(call hash_inputs,$< flow/setup.tcl flow/global_route.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(ROUTE_ADJUSTMENT))
+
+$(STAMPS)/droute.sha: $(OUT)/6_1_groute.odb FORCE
+	$(call hash_inputs,$< flow/setup.tcl flow/detail_route.tcl,)
 
 $(STAMPS)/final.sha: $(OUT)/6_2_droute.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/final.tcl flow/report.tcl flow/clock_report.tcl flow/scripts/stream_gds.py constraints/pge_func.sdc,$(REPAIR_VT_LIST))
@@ -142,13 +147,16 @@ $(OUT)/4_place.odb: $(STAMPS)/place.sha
 $(OUT)/5_cts.odb: $(STAMPS)/cts.sha
 	$(call step,5_0_gates,$(PYROAD) flow/scripts/split_clock_gates.py --input $(OUT)/4_place.odb \
 	  --output $(OUT)/5_0_gates.odb --group $(CLOCK_GATE_GROUP) --report $(REPORTS)/clock_gates.txt)
-	$(call step,5_1_cts,REPAIR_VT_LIST="$(REPAIR_VT_LIST)" CLOCK_BUFFERS="$(CLOCK_BUFFERS)" \
+	$(call step,5_1_cts,REPAIR_VT_LIST="$(REPAIR_VT_LIST)" CLOCK_BUFFERS="$(CLOCK_BUFFERS)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) \
 	  CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/cts.tcl)
 
-# Global route with antenna repair, then detailed route
-$(OUT)/6_2_droute.odb: $(STAMPS)/route.sha
+# Global route with repair on its parasitics and antenna repair
+$(OUT)/6_1_groute.odb: $(STAMPS)/groute.sha
 	$(call step,6_1_groute,REPAIR_VT_LIST="$(REPAIR_VT_LIST)" ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
 	  $(OPENROAD) flow/global_route.tcl)
+
+# Detailed route
+$(OUT)/6_2_droute.odb: $(STAMPS)/droute.sha
 	$(call step,6_2_droute,REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/detail_route.tcl)
 
 # Fill, the final database, netlist and DEF, and the GDS streamed from them
@@ -163,7 +171,6 @@ $(REPORTS)/%_clock_slow.txt: $(OUT)/%.odb flow/clock_report.tcl
 	  CORNERS=$$corner STAGE=$* REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/clock_report.tcl \
 	    > $(LOGS)/$*_clock_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/$*_clock_$$corner.log; exit 1; }; \
 	done
-
 
 # A picture of a database, placed or routed: DB=4_place or DB=6_final
 DB ?= 6_final
@@ -199,3 +206,4 @@ clean:
 
 include model/model.mk
 include checks.mk
+include tests/checks.mk

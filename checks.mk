@@ -29,3 +29,14 @@ ci-own-placed: $(OUT)/4_place.odb
 # The README's test command
 ci: ci-function ci-flow ci-early ci-own
 	@echo "ci: 4 passed, 0 failed"
+
+# Sign-off: the whole command on the final layout, then the own checks on the same database and
+# its extracted parasitics. The command's verdict stands first, so an open item does not stop the
+# own checks, and make fails if either fails.
+.PHONY: signoff
+signoff: $(OUT)/6_final.odb
+	$(SIGNOFF) --out build/signoff/pge; echo $$? > build/signoff/pge.status
+	$(MAKE) check-own DB=6_final SPEF=build/signoff/pge/parasitics/{corner}.spef
+	$(MAKE) check-own-faults DB=6_final
+	$(MAKE) check-four-state
+	test "$$(cat build/signoff/pge.status)" = 0

@@ -29,23 +29,58 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
   -sink_clustering_enable -repair_clock_nets -apply_ndr root_only -no_insertion_delay
 
-# Root nets at double width and spacing, in place of the builder's double spacing alone
+# The trunk of each port's tree at double width and spacing. The builder marks the root of every
+# gated branch too (about 900 nets), which crowds global routing, so those go back to the default.
 create_ndr -name clock_root -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
   -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set root_rule [$block findNonDefaultRule clock_root]
 set root_nets 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getNonDefaultRule] ne $root_rule} {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  if {[regexp {^clknet_[0-9_]+_p?clk$} [$net getName]]} {
     $net setNonDefaultRule $root_rule
     incr root_nets
+  } else {
+    $net setNonDefaultRule NULL
   }
 }
 puts "clock root nets at double width and spacing: $root_nets"
 
-# Leaf nets of the ungated clk tree: a tree buffer's output that reaches flip-flops, with no
-# clock gate between it and the port
-proc ungated {net block} {
-  while {[$net getName] ne "clk"} {
+# Gated branches: the builder puts two levels under every gate, even for 16 registers. The top
+# buffer is taken out, so that the gate drives the second level directly.
+set collapsed 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set loads [lsearch -all -inline -not [$gated getITerms] [$gate findITerm GCLK]]
+  if {[llength $loads] != 1} continue
+  set top [[lindex $loads 0] getInst]
+  if {![string match clkbuf* [$top getName]]} continue
+  set below [[$top findITerm Y] getNet]
+  set children [lsearch -all -inline -not [$below getITerms] [$top findITerm Y]]
+  if {[llength $children] > 4} continue
+  foreach child $children {
+    $child disconnect
+    $child connect $gated
+  }
+  odb::dbInst_destroy $top
+  odb::dbNet_destroy $below
+  incr collapsed
+}
+puts "gated branches shortened by one level: $collapsed"
+
+# The gates drive those buffers themselves now, and an ICGx1 gave them edges of 250 ps
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    $gate swapMaster $gate_master
+  }
+}
+
+# Leaf nets with no clock gate between them and their port
+proc ungated {net} {
+  while {[$net getName] ni {clk pclk}} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -61,24 +96,52 @@ proc ungated {net block} {
 }
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} continue
+  if {![string match clkbuf_leaf* [$inst getName]]} continue
   set net [[$inst findITerm Y] getNet]
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      incr flops
-    }
-  }
-  if {$flops > 0 && [ungated $net $block]} {
+  if {[ungated $net]} {
     lappend leaves $inst
   }
 }
-puts "ungated clk leaf buffers: [llength $leaves]"
+puts "ungated leaf buffers: [llength $leaves]"
 
-# Each SRAM gets a leaf buffer of its own beside its clock pin, fed from the net that feeds the
-# nearest ungated leaf, so that it is clocked with the registers around it
+# The registers on an ungated leaf get one more buffer, which stands for the gate and buffer
+# that every gated register has between the leaf and its clock pin. The leaves serve gates
+# and registers alike, so only the registers' pins move.
 set leaf_buffer [lindex $::env(CLOCK_BUFFERS) 0]
 set dbu [$block getDbUnitsPerMicron]
+set delayed 0
+foreach leaf $leaves {
+  set net [[$leaf findITerm Y] getNet]
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $registers]} continue
+  set name "[$leaf getName]_registers"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] ${name}_buffer]
+  set branch [odb::dbNet_create $block $name]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  set x 0
+  set y 0
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $branch
+    set box [[$iterm getInst] getBBox]
+    incr x [$box xMin]
+    incr y [$box yMin]
+  }
+  $buffer setLocation [expr {$x / [llength $registers]}] [expr {$y / [llength $registers]}]
+  $buffer setPlacementStatus PLACED
+  incr delayed
+}
+puts "ungated register groups given a buffer: $delayed"
+
+# Each SRAM gets a buffer of its own beside its clock pin, on the nearest ungated leaf net of
+# clk, so that it is clocked with the registers around it
 foreach sram $srams {
   set pin [[$sram findITerm clk] getBBox]
   set best ""
@@ -86,14 +149,14 @@ foreach sram $srams {
   foreach leaf $leaves {
     set box [$leaf getBBox]
     set d [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
-    if {$d < $distance} {
+    if {$d < $distance && [string match *_clk [$leaf getName]]} {
       set distance $d
       set best $leaf
     }
   }
   set name "[$sram getName]_clock"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] $name]
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] ${name}_buffer]
+  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net

@@ -6,9 +6,14 @@ read_design $::env(OUT_DIR)/6_2_droute.odb
 set ::clock_tree_built 1
 read_sdc constraints/pge_func.sdc
 
-# Filler cells in every gap of the rows. Decap cells are left out, since the wires are already
-# drawn and a decap's M1 can break their spacing.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Filler cells in every gap of the rows, in each flavour, since a gap beside an LVT or SLVT cell
+# takes that cell's implant. Decap cells are left out, since the wires are already drawn and a
+# decap's M1 can break their spacing.
+set fillers {}
+foreach flavour {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

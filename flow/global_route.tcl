@@ -11,7 +11,9 @@ read_sdc constraints/pge_func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
 set reports $::env(REPORT_DIR)
-global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_congestion.rpt -verbose
+# A few overflowing edges are left to the detailed router rather than stopping the run
+global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_congestion.rpt -verbose \
+  -allow_congestion
 
 # Repair on routed estimates, then the moved cells are routed again
 estimate_parasitics -global_routing
@@ -26,7 +28,9 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair.rpt
 
 # Antennas after global route. The kit's LEF may state no rules, which leaves nothing to repair.
-if {[check_antennas -report_file $reports/6_1_antennas.rpt]} {
+set antenna_nets [check_antennas -report_file $reports/6_1_antennas.rpt]
+puts "nets over the antenna ratio: $antenna_nets"
+if {[string is integer -strict $antenna_nets] && $antenna_nets > 0} {
   repair_antennas -iterations 5 -ratio_margin 30
   check_antennas -report_file $reports/6_1_antennas.rpt
 }

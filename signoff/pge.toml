@@ -1,5 +1,5 @@
 # Sanicle-PGE A0, level pge
-include = "signoff/pge.limits.toml"
+include = ["signoff/pge.limits.toml", "signoff/pge.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -7,6 +7,17 @@ patience = 4
 synth = "build/pge/1_synth.v"
 odb = "build/pge/6_final.odb"
 gds = "build/pge/6_final.gds"
+
+# activity from the workload run, between its first and last output beat
+[power]
+mode = "func"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# the committed feed points are the flow's
+[[rebuilt]]
+committed = "signoff/pge.power.toml"
+built = "build/pge/pge.power.toml"
 
 # modes
 [[mode]]
