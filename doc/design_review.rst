@@ -55,18 +55,18 @@ First review
      - serious
      - A0 issues on the registered free count and allocates the group from the first-gather flag; spare flops hang on
        ungated leaves; signals stay on M2 and above.
-     - the A1 metal-only run and the spare-cell script, neither built yet
+     - ``tests/spare_check.py`` (every spare flop on an ungated leaf, passes on place-01); the A1 metal-only run, not built yet
    * - R7
      - The first floorplan could not hold its own contents in its outline.
      - serious
      - Utilization is defined over the core less SRAMs and pin channels; the tile-bank rows are stacked north and south
        of the staging.
-     - the trial placement at 48% and the CI floorplan check
+     - place-01 at 47.9% and the CI floorplan check
    * - R8
      - The kit's SRAM models drive X without ``ce_in``, OR their writes and leave the 128x64 memory empty.
      - minor
      - Own behavioural models of the three macros; no unit relies on a macro holding its output.
-     - ``random``, ``backpressure`` and gate-level simulation
+     - ``random``, ``backpressure`` and gate-level simulation (gatesim passes in full-01)
    * - R9
      - The output pauses about 16 cycles after the first tile of a run.
      - minor
@@ -76,17 +76,17 @@ First review
      - The kit has no mux cell for spare clusters.
      - minor
      - Spare clusters use AO22 and AOI22 with inverters.
-     - the spare-cell script, not built yet
+     - ``tests/spare_check.py`` (all six kinds in every region, passes on place-01)
    * - R11
      - ``pclk`` leaf nets exist only in the APB region.
      - minor
      - ``pclk`` spare flops stay in that region.
-     - the spare-cell script, not built yet
+     - ``tests/spare_check.py`` (spare flops on ``pclk`` only in the APB region, passes on place-01)
    * - R12
      - Every SRAM input needs about 50 ps of hold at every corner.
      - minor
      - Room for hold buffers in the pin channels and in the area estimate.
-     - hold repair at the fast corner after the clock tree, not run yet
+     - hold repair after the tree (route-01); hold at FF still misses by 20.8 ps in full-01, open
    * - R13
      - Counting every idle cycle with the sink ready sets the underrun bit at each start.
      - minor

@@ -40,5 +40,23 @@ Runs
      - not routed
      - not routed
      - 6,759
+   * - route-01
+     - 84006e3
+     - GDS (flow's extraction)
+     - +93.6
+     - 0
+     - -21.3
+     - 0
+     - 0 (router)
+     - 7,341
+   * - full-01
+     - 84006e3
+     - complete sign-off run, FAIL
+     - -83.9
+     - -1,181
+     - -20.8
+     - 0
+     - 2
+     - 7,341
 
 A dash means the figure does not apply to the run. Each run that decided something has its record beside this table.
