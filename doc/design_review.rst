@@ -21,7 +21,7 @@ First review
      - A strip-0 write-through reloads a whole 16-flop block from a bus with one valid nozzle row, so 48 of the first 64
        nozzles are wrong.
      - serious
-     - Each nozzle row of a staging block loads on its own enable, as a hold leg behind the block's clock gate.
+     - Each nozzle row of a staging block loads on its own enable, through a clock gate of its own.
      - ``first_tile`` (every beat of the first tile after idle, rows landing in random order)
    * - R2
      - A younger tile writes through while the tile next due is still incomplete, and either overwrites the staging or

@@ -149,9 +149,12 @@ group ``t`` fills block column ``t``. In both cases the blocks that a strip fill
 previous strip emptied in its ``t``-th beat, so the 64 by 32 array carries the stream without a spare copy. A tile has 16
 strips, so strip 0 of every tile is even.
 
-Each block has a 2:1 data select and its own clock gate (256 gates), and each nozzle row of a block (4 flip-flops) loads on
-its own enable as a hold leg inside the gated block, because the strip-0 write-through writes one nozzle row at a time
-(review finding R1). Each 16-bit output segment selects among the 31 blocks of its block row and block column.
+Each block has a 2:1 data select, and each nozzle row of a block (4 flip-flops) loads on its own enable, because the
+strip-0 write-through writes one nozzle row at a time (review finding R1). The enable is a clock gate for each nozzle row
+(1,024 gates). The first layout had one gate for each block with a hold leg for each row, and sign-off run full-01 read
+149 ps of clock slew at TT behind those gates against the limit of 60: a block's 16 flip-flops stood up to 86 by 60 um
+apart, pulled to the four write lanes and two column segments that they serve, while a row's 4 flip-flops share their
+lane and segment. Each 16-bit output segment selects among the 31 blocks of its block row and block column.
 
 A staging line ``t`` may be written only once the previous strip's beat ``t`` has been taken by the mask stage. The line
 counter of the writer and the beat counter of the reader of the staging are compared every cycle.
@@ -256,7 +259,7 @@ is corrected to about 41,000 cells. The transpose is more than half of it:
      - note
    * - ``pge_xpose`` with the staging
      - 22,559
-     - 4,096 staging flip-flops, 256 block gates, the 31-way column select
+     - 4,096 staging flip-flops, 1,024 nozzle-row gates, the 31-way column select
    * - ``pge_fill``
      - 6,023
      - slot table, R input register and skid buffer, credit loop
@@ -324,8 +327,8 @@ Clock tree
 The tree starts at ``clk`` at the northwest corner and must reach the east edge, which is farthest, within 350 ps at every
 corner with no more than 80 ps of skew. A trunk on M6 and M7 at double width and spacing runs from the corner to the centres
 of the west, middle and east regions, and the tree builder works below it. SRAM clock pins are taken off the macro tree and
-hung on the register tree, since the builder would otherwise clock them well ahead of their flip-flops. The staging's 256
-block gates are balanced as one group.
+hung on the register tree, since the builder would otherwise clock them well ahead of their flip-flops. The staging's 1,024
+nozzle-row gates are balanced as one group.
 
 Power
 -----

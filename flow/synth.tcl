@@ -49,7 +49,7 @@ flatten
 synth -top $::env(DESIGN) -noabc -run :check
 
 # Clock gates on enables of at least CLOCK_GATE_MIN_FLOPS registers. The staging's own gates are
-# instances already, and its 4-flop row enables stay as hold legs below the minimum. Registers
+# instances already, one for each nozzle row of a block. Registers
 # whose reset overrides the enable keep the enable as logic.
 clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 opt -purge
