@@ -33,14 +33,17 @@ SPARE_PITCH   ?= 24
 SCAN_CHAINS   ?= 7
 
 # Clock tree
-CLOCK_GATE_GROUP ?= 32
+CLOCK_GATE_GROUP ?= 16
+CLOCK_GATE_SPAN ?= 24
 CLOCK_GATE_CELL ?= ICGx4_ASAP7_75t_SL
 CLOCK_BUFFERS ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 CLOCK_ROOT_BUFFER ?= BUFx12_ASAP7_75t_SL
+CLOCK_TREE_ARGS ?=
 HOLD_MARGIN   ?= 5
 
 # Routing
 ROUTE_ADJUSTMENT ?= 0.25
+ROUTE_HOLD_MARGIN ?= 10
 
 OUT     := $(BUILD)
 LOGS    := $(BUILD)/logs
@@ -55,7 +58,7 @@ export OUT_DIR := $(OUT)
 export REPORT_DIR := $(REPORTS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts groute route final picture ci-flow check-constraints check-floorplan check-floorplan-case clean FORCE
+.PHONY: synth floorplan pdn place cts groute route eco final picture ci-flow check-constraints check-floorplan check-floorplan-case clean FORCE
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -64,6 +67,7 @@ place: $(OUT)/4_place.odb
 cts: $(OUT)/5_cts.odb $(REPORTS)/5_cts_clock_slow.txt
 groute: $(OUT)/6_1_groute.odb
 route: $(OUT)/6_2_droute.odb
+eco: $(OUT)/6_3_eco.odb
 final: $(OUT)/6_final.gds $(REPORTS)/6_final_clock_slow.txt
 $(OUT)/6_final.odb: $(OUT)/6_final.gds
 
@@ -90,15 +94,18 @@ $(STAMPS)/place.sha: $(OUT)/3_pdn.odb FORCE
 
 $(STAMPS)/cts.sha: $(OUT)/4_place.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/scripts/split_clock_gates.py flow/cts.tcl flow/repair.tcl flow/report.tcl \
-	  flow/clock_report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(CLOCK_GATE_GROUP) $(CLOCK_GATE_CELL) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(HOLD_MARGIN))
+	  flow/clock_report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(CLOCK_GATE_GROUP) $(CLOCK_GATE_SPAN) $(CLOCK_GATE_CELL) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_TREE_ARGS) $(HOLD_MARGIN))
 
 $(STAMPS)/groute.sha: $(OUT)/5_cts.odb FORCE
-	$(call hash_inputs,$< flow/setup.tcl flow/global_route.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(ROUTE_ADJUSTMENT))
+	$(call hash_inputs,$< flow/setup.tcl flow/global_route.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(ROUTE_ADJUSTMENT) $(ROUTE_HOLD_MARGIN))
 
 $(STAMPS)/droute.sha: $(OUT)/6_1_groute.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/detail_route.tcl,)
 
-$(STAMPS)/final.sha: $(OUT)/6_2_droute.odb FORCE
+$(STAMPS)/eco.sha: $(OUT)/6_2_droute.odb FORCE
+	$(call hash_inputs,$< flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(HOLD_MARGIN))
+
+$(STAMPS)/final.sha: $(OUT)/6_3_eco.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/final.tcl flow/report.tcl flow/clock_report.tcl flow/scripts/stream_gds.py constraints/pge_func.sdc,$(REPAIR_VT_LIST))
 
 # A step's log goes to its file, and its end to the terminal when the step fails
@@ -146,24 +153,46 @@ $(OUT)/4_place.odb: $(STAMPS)/place.sha
 # Clock tree, then setup and hold repair on the propagated clocks, and the clock figures by corner
 $(OUT)/5_cts.odb: $(STAMPS)/cts.sha
 	$(call step,5_0_gates,$(PYROAD) flow/scripts/split_clock_gates.py --input $(OUT)/4_place.odb \
-	  --output $(OUT)/5_0_gates.odb --group $(CLOCK_GATE_GROUP) --report $(REPORTS)/clock_gates.txt)
+	  --output $(OUT)/5_0_gates.odb --group $(CLOCK_GATE_GROUP) --span $(CLOCK_GATE_SPAN) --report $(REPORTS)/clock_gates.txt)
 	$(call step,5_1_cts,REPAIR_VT_LIST="$(REPAIR_VT_LIST)" CLOCK_BUFFERS="$(CLOCK_BUFFERS)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) \
-	  CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/cts.tcl)
+	  CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) CLOCK_TREE_ARGS="$(CLOCK_TREE_ARGS)" HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/cts.tcl)
 
 # Global route with repair on its parasitics and antenna repair
 $(OUT)/6_1_groute.odb: $(STAMPS)/groute.sha
-	$(call step,6_1_groute,REPAIR_VT_LIST="$(REPAIR_VT_LIST)" ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
+	$(call step,6_1_groute,REPAIR_VT_LIST="$(REPAIR_VT_LIST)" ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) \
 	  $(OPENROAD) flow/global_route.tcl)
 
 # Detailed route
 $(OUT)/6_2_droute.odb: $(STAMPS)/droute.sha
 	$(call step,6_2_droute,REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/detail_route.tcl)
 
+# Repair on extracted parasitics, and the nets that it changed routed again
+$(OUT)/6_3_eco.odb: $(STAMPS)/eco.sha
+	$(call step,6_3_extract,STAGE=6_2_droute REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/extract.tcl)
+	$(call step,6_3_eco,REPAIR_VT_LIST="$(REPAIR_VT_LIST)" HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/eco.tcl)
+
 # Fill, the final database, netlist and DEF, and the GDS streamed from them
 $(OUT)/6_final.gds: $(STAMPS)/final.sha
-	$(call step,6_3_final,REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/final.tcl)
-	$(call step,6_4_gds,klayout -zz -r flow/scripts/stream_gds.py -rd def_file=$(OUT)/6_final.def \
+	$(call step,6_4_final,REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/final.tcl)
+	$(call step,6_5_gds,klayout -zz -r flow/scripts/stream_gds.py -rd def_file=$(OUT)/6_final.def \
 	  -rd output=$@ -rd platform=$(PLATFORM_DIR) -rd vts="$(VT_LIST) $(REPAIR_VT_LIST)" -rd macros="$(MACROS)")
+
+# Hand-off views: GDS, abstract LEF, a Liberty timing model for each corner (one session each),
+# the netlist, the extracted SPEF and both modes' SDC
+VIEWS := $(OUT)/views
+.PHONY: views
+views: $(OUT)/6_final.gds
+	@mkdir -p $(VIEWS)
+	$(call step,views_lef,VIEW=lef $(OPENROAD) flow/views.tcl)
+	for corner in slow typical fast; do \
+	  VIEW=liberty CORNERS=$$corner REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/views.tcl \
+	    > $(LOGS)/views_liberty_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/views_liberty_$$corner.log; exit 1; }; \
+	done
+	cp $(OUT)/6_final.gds $(VIEWS)/pge.gds
+	cp $(OUT)/6_final.v $(VIEWS)/pge.v
+	cp $(OUT)/6_final.spef $(VIEWS)/pge.spef
+	cp constraints/pge_func.sdc constraints/pge_shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
 
 # Insertion delay, skew and clock pin slew of a database at each corner, one corner a session
 $(REPORTS)/%_clock_slow.txt: $(OUT)/%.odb flow/clock_report.tcl

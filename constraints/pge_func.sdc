@@ -18,8 +18,11 @@ if {[info exists ::pge_scan_free] && $::pge_scan_free} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
-# Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads. The block's timing views are written without the drivers
+# (::pge_timing_view), since a timing model would count the clock port's driver into every arc.
+if {![info exists ::pge_timing_view] || !$::pge_timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Derates: 5% on cells and nets, 10% on the SRAMs, which have a typical view only

@@ -7,7 +7,7 @@ read_design $::env(OUT_DIR)/$stage.odb
 set ::clock_tree_built 1
 read_sdc constraints/pge_func.sdc
 if {[string match 6_* $stage]} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_spef $::env(OUT_DIR)/${stage}_clock_$corner.spef
 } else {
   estimate_parasitics -placement
 }
@@ -51,7 +51,7 @@ foreach root {clk pclk} {
 
 set report [open $::env(REPORT_DIR)/${stage}_clock_$corner.txt w]
 puts $report [format "%-6s %6s %12s %12s %10s" clock sinks "latest ps" "earliest ps" "skew ps"]
-# The staging registers, behind their 256 block gates, as a group of their own
+# The staging registers, behind their nozzle-row gates, as a group of their own
 foreach root {clk pclk staging} {
   set late -1e9
   set early 1e9

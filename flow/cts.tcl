@@ -26,12 +26,18 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 # The builder is kept from padding the register tree to the gated branches' estimated depth: its
 # delay buffers put 125 ps on every ungated register and overshot the gated ones by 150 ps.
+# Only the port nets get a tree. Every clock gate has been split so that it drives at most
+# CLOCK_GATE_GROUP registers within CLOCK_GATE_SPAN um, which it does directly: left to itself, the
+# builder put three buffers under each of the 2,417 gates, 7,800 cells in all.
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr root_only -no_insertion_delay
+  -clk_nets {clk pclk} -sink_clustering_enable -repair_clock_nets -apply_ndr root_only -no_insertion_delay \
+  {*}$::env(CLOCK_TREE_ARGS)
 
-# The trunk of each port's tree at double width and spacing. The builder marks the root of every
-# gated branch too (about 900 nets), which crowds global routing, so those go back to the default.
-create_ndr -name clock_root -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+# The trunk of each port's tree at double spacing. The builder marks the root of every gated branch
+# too (about 900 nets), which crowds global routing, so those go back to the default. The width
+# stays at the minimum: a jog drawn at twice it breaks M4.W.3, which forbids even multiples of the
+# minimum width (two markers in sign-off run full-01).
+create_ndr -name clock_root -width {M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
   -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 set root_rule [$block findNonDefaultRule clock_root]
 set root_nets 0
@@ -175,6 +181,9 @@ read_sdc constraints/pge_func.sdc
 estimate_parasitics -placement
 report_clock_latency > $::env(REPORT_DIR)/5_cts_latency.rpt
 
+# The split gates and the SRAM clock buffers put new loads on scan_en and the enables, which
+# placement's repair never saw: in full-01 one scan_en buffer drove 200 gate SE pins at 1.3 ns.
+repair_design
 repair_setup
 
 # Hold at the fast corner, SRAM inputs included (their Liberty asks for 50 ps). The kit's hold

@@ -1,7 +1,7 @@
 # Fill, final database, netlist and DEF
 source flow/setup.tcl
 source flow/report.tcl
-read_design $::env(OUT_DIR)/6_2_droute.odb
+read_design $::env(OUT_DIR)/6_3_eco.odb
 
 set ::clock_tree_built 1
 read_sdc constraints/pge_func.sdc
@@ -22,6 +22,6 @@ write_db $out/6_final.odb
 write_def $out/6_final.def
 write_verilog -remove_cells [get_lib_cells {FILLER* TAPCELL*}] $out/6_final.v
 
-# Timing on extracted parasitics, one rule set for both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Timing on extracted parasitics, one rule set for both corners, as sign-off extracts them
+extract_spef $out/6_final.spef
 stage_report 6_final

@@ -4,7 +4,9 @@ source flow/repair.tcl
 source flow/report.tcl
 read_design $::env(OUT_DIR)/5_cts.odb
 
+# scan_en is left free, so that repair buffers its net and the shift paths get hold repair
 set ::clock_tree_built 1
+set ::pge_scan_free 1
 read_sdc constraints/pge_func.sdc
 
 # Signals on M2 to M7, the clock from M4 up, every layer derated alike
@@ -15,17 +17,26 @@ set reports $::env(REPORT_DIR)
 global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_congestion.rpt -verbose \
   -allow_congestion
 
-# Repair on routed estimates, then the moved cells are routed again
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_setup
-set_dont_use {*_L *_SL}
-unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-repair_timing -hold -hold_margin 0 -max_buffer_percent 40 -repair_tns 100
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair.rpt
+# Repair on routed estimates, then the moved cells are routed again. A round's own moves and
+# reroutes change the estimates (route-01 came back from a round at +0.4 ps setup and +0.1 ps hold
+# to -78.8 ps and -27.6 ps), so rounds repeat until the rerouted design needs none. The hold margin
+# covers what this estimate still misses against the extracted layout.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "global route round %d: setup %.1f ps, hold %.1f ps" $round $setup $hold]
+  if {$setup >= 0 && $hold >= $::env(ROUTE_HOLD_MARGIN) && $round > 1} break
+  global_route -start_incremental
+  repair_design
+  repair_setup
+  set_dont_use {*_L *_SL}
+  unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 40 -repair_tns 100
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair.rpt
+}
 
 # Antennas after global route. The kit's LEF may state no rules, which leaves nothing to repair.
 set antenna_nets [check_antennas -report_file $reports/6_1_antennas.rpt]

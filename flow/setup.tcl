@@ -65,4 +65,22 @@ proc read_design {file} {
   # Supply layers, which the platform leaves without resistance
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+  # The kit's LEF gives the cuts no resistance, so extraction would count every via as a short.
+  # They take the platform's estimate (setRC.tcl, in ohms here), and V9 that of V8.
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}
+
+# Extracted parasitics of a routed database, written as SPEF and read back into every corner.
+# Timing straight from the extractor's in-memory result read far lighter: on the routed layout of
+# sign-off run full-01 it gave +93 ps of setup slack and 14 ps of slew at a staging clock pin, where
+# its SPEF read back gave -83.9 ps and 155 ps, as sign-off did (-83.9 ps, 149 ps).
+proc extract_spef {file} {
+  global platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $file
+  read_spef $file
 }
