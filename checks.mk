@@ -36,7 +36,7 @@ ci: ci-function ci-flow ci-early ci-own
 .PHONY: signoff
 signoff: $(OUT)/6_final.odb
 	$(SIGNOFF) --out build/signoff/pge; echo $$? > build/signoff/pge.status
-	$(MAKE) check-own DB=6_final SPEF=build/signoff/pge/parasitics/{corner}.spef
+	$(MAKE) check-own DB=6_final SPEF=build/signoff/pge/parasitics/{kit_corner}.spef
 	$(MAKE) check-own-faults DB=6_final
 	$(MAKE) check-four-state
 	test "$$(cat build/signoff/pge.status)" = 0

@@ -125,9 +125,15 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt > 10 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
     error $error
   }
-  set pin_name [string map {\\ ""} $pin_name]
   set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ ""} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name"
+  }
   set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
   puts "eco: $pin_name has no access point; net [$net getName] is routed again"
   if {[$net getWire] ne "NULL"} {

@@ -1,7 +1,8 @@
 # The project's own checks of the targets that signoff does not measure, with their planted faults
 
 # DB is a stage in $(OUT) (6_final, 5_cts) or a database file, and each check reads a copy of it.
-# SPEF may name the parasitics for the clock check, with {corner} for slow, typical or fast.
+# SPEF may name the parasitics for the clock check, with {corner} for slow, typical or fast, or
+# {kit_corner} for SS, TT or FF.
 DB            ?= 6_final
 SPEF          ?=
 CHECKS        := build/checks

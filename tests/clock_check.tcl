@@ -79,7 +79,8 @@ if {![dict exists $sinks clk] || [llength $unbuffered]} {
 
 # Parasitics: a given SPEF, extraction on a routed database, or the global route or placement estimate
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  set spef [string map [list "{corner}" $corner] $::env(SPEF)]
+  set kit_corner [dict get {slow SS typical TT fast FF} $corner]
+  set spef [string map [list "{corner}" $corner "{kit_corner}" $kit_corner] $::env(SPEF)]
   if {![file isfile $spef]} {
     puts "FAIL $mode $corner: no file $spef"
     exit 1
@@ -87,7 +88,7 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $spef
   set parasitics $spef
 } elseif {[[$block findNet clk] getWire] ne "NULL"} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_spef $::env(DB).spef
   set parasitics extracted
 } elseif {[llength [[$block findNet clk] getGuides]]} {
   estimate_parasitics -global_routing
