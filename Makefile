@@ -44,6 +44,7 @@ HOLD_MARGIN   ?= 5
 # Routing
 ROUTE_ADJUSTMENT ?= 0.25
 ROUTE_HOLD_MARGIN ?= 10
+ECO_SETUP_MARGIN ?= 10
 
 OUT     := $(BUILD)
 LOGS    := $(BUILD)/logs
@@ -103,7 +104,7 @@ $(STAMPS)/droute.sha: $(OUT)/6_1_groute.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/detail_route.tcl,)
 
 $(STAMPS)/eco.sha: $(OUT)/6_2_droute.odb FORCE
-	$(call hash_inputs,$< flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(HOLD_MARGIN))
+	$(call hash_inputs,$< flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN))
 
 $(STAMPS)/final.sha: $(OUT)/6_3_eco.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/final.tcl flow/report.tcl flow/clock_report.tcl flow/scripts/stream_gds.py constraints/pge_func.sdc,$(REPAIR_VT_LIST))
@@ -166,10 +167,15 @@ $(OUT)/6_1_groute.odb: $(STAMPS)/groute.sha
 $(OUT)/6_2_droute.odb: $(STAMPS)/droute.sha
 	$(call step,6_2_droute,REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/detail_route.tcl)
 
-# Repair on extracted parasitics, and the nets that it changed routed again
+# Repair on extracted parasitics, and the nets that it changed routed again, in two rounds: each
+# round's estimate of what it changed is checked by the next round's extraction
 $(OUT)/6_3_eco.odb: $(STAMPS)/eco.sha
-	$(call step,6_3_extract,STAGE=6_2_droute REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/extract.tcl)
-	$(call step,6_3_eco,REPAIR_VT_LIST="$(REPAIR_VT_LIST)" HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/eco.tcl)
+	$(call step,6_3_extract_1,STAGE=6_2_droute REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/extract.tcl)
+	$(call step,6_3_eco_1,ECO_INPUT=6_2_droute ECO_OUTPUT=6_3_eco_1 REPAIR_VT_LIST="$(REPAIR_VT_LIST)" \
+	  HOLD_MARGIN=$(HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(OPENROAD) flow/eco.tcl)
+	$(call step,6_3_extract_2,STAGE=6_3_eco_1 REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/extract.tcl)
+	$(call step,6_3_eco_2,ECO_INPUT=6_3_eco_1 ECO_OUTPUT=6_3_eco REPAIR_VT_LIST="$(REPAIR_VT_LIST)" \
+	  HOLD_MARGIN=$(HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(OPENROAD) flow/eco.tcl)
 
 # Fill, the final database, netlist and DEF, and the GDS streamed from them
 $(OUT)/6_final.gds: $(STAMPS)/final.sha

@@ -34,9 +34,13 @@ ci: ci-function ci-flow ci-early ci-own
 # its extracted parasitics. The command's verdict stands first, so an open item does not stop the
 # own checks, and make fails if either fails.
 .PHONY: signoff
+# RECORD=--record writes the run's figures to runs/signoff.csv, against which later runs are held.
+RECORD ?=
 signoff: $(OUT)/6_final.odb
-	$(SIGNOFF) --out build/signoff/pge; echo $$? > build/signoff/pge.status
-	$(MAKE) check-own DB=6_final SPEF=build/signoff/pge/parasitics/{kit_corner}.spef
-	$(MAKE) check-own-faults DB=6_final
-	$(MAKE) check-four-state
-	test "$$(cat build/signoff/pge.status)" = 0
+	@status=0; \
+	$(SIGNOFF) $(RECORD) --out build/signoff/pge || { echo "make signoff: the sign-off command did not pass"; status=1; }; \
+	$(MAKE) check-floorplan check-floorplan-case || { echo "make signoff: floorplan check failed"; status=1; }; \
+	$(MAKE) -k check-own DB=6_final SPEF=build/signoff/pge/parasitics/{kit_corner}.spef || { echo "make signoff: an own check failed"; status=1; }; \
+	$(MAKE) check-own-faults DB=6_final || { echo "make signoff: a planted fault was not caught"; status=1; }; \
+	$(MAKE) check-four-state || { echo "make signoff: four-state check failed"; status=1; }; \
+	exit $$status

@@ -7,7 +7,9 @@
 source flow/setup.tcl
 source flow/repair.tcl
 source flow/report.tcl
-read_design $::env(OUT_DIR)/6_2_droute.odb
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+read_design $::env(OUT_DIR)/$input.odb
 
 set ::clock_tree_built 1
 set ::pge_scan_free 1
@@ -17,7 +19,11 @@ set reports $::env(REPORT_DIR)
 set out $::env(OUT_DIR)
 set block [ord::get_db_block]
 
-read_spef $out/6_2_droute.spef
+# Nets that repair changes lose their extracted parasitics and are estimated again. The estimate
+# is set to placement first, since without one they fall back to wire-load models with no wire,
+# which let the first repair of route-02 report +0.1 ps where extraction then read -43 ps.
+estimate_parasitics -placement
+read_spef $out/$input.spef
 
 # A layout that needs no repair is passed on as it is
 set slew_misses [sta::max_slew_violation_count]
@@ -26,10 +32,10 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" $setup $hold $slew_misses $cap_misses]
 if {$setup >= 0 && $hold >= 0 && $slew_misses == 0 && $cap_misses == 0} {
-  set summary [open $reports/6_3_eco_summary.txt w]
+  set summary [open $reports/${output}_summary.txt w]
   puts $summary "no repair needed: the extracted layout meets setup, hold, slew and capacitance"
   close $summary
-  write_db $out/6_3_eco.odb
+  write_db $out/$output.odb
   exit
 }
 
@@ -52,8 +58,15 @@ global_route -start_incremental
 # Slew and capacitance first, then setup if a miss remains, then hold at the fast corner with a
 # margin, with the kit's hold cells, as in the tree stage
 repair_design
-if {[sta::worst_slack -max] < 0} {
-  repair_setup
+# Setup with a margin for what the estimate of the changed nets misses, RVT first as in repair_setup
+set margin $::env(ECO_SETUP_MARGIN)
+set_dont_use {*_L *_SL}
+foreach flavour {{} *_L *_SL} {
+  if {[sta::worst_slack -max] >= $margin} break
+  if {$flavour ne ""} {
+    unset_dont_use $flavour
+  }
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -max_passes 200
 }
 set_dont_use {*_L *_SL}
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -114,12 +127,13 @@ foreach name [dict keys $changed] {
 set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
 puts "eco: $added cells added, $touched cells moved or resized, $rerouted nets to route again"
 
-global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 # The router can stop on a pin that finds no access point beside the old wires (DRT-1231), on a net
 # that repair never touched. That net loses its wires too and the router starts again.
 for {set attempt 1} {1} {incr attempt} {
   set failed [catch {
-    tee -variable route_log {detailed_route -output_drc $reports/6_3_route_drc.rpt -drc_report_iter_step 5 -verbose 1}
+    tee -variable route_log [list detailed_route -output_drc $reports/${output}_route_drc.rpt -drc_report_iter_step 5 \
+      -verbose 1]
   } error]
   if {!$failed} break
   if {$attempt > 10 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
@@ -143,16 +157,16 @@ for {set attempt 1} {1} {incr attempt} {
 }
 
 set markers 0
-if {[file exists $reports/6_3_route_drc.rpt]} {
-  set channel [open $reports/6_3_route_drc.rpt]
+if {[file exists $reports/${output}_route_drc.rpt]} {
+  set channel [open $reports/${output}_route_drc.rpt]
   set markers [regexp -all -line {^\s*violation type} [read $channel]]
   close $channel
 }
-set summary [open $reports/6_3_eco_summary.txt w]
+set summary [open $reports/${output}_summary.txt w]
 puts $summary "cells added                                  $added"
 puts $summary "cells moved or resized                       $touched"
 puts $summary "nets routed again                            $rerouted"
 puts $summary "router DRC markers after the last iteration  $markers"
 close $summary
 
-write_db $out/6_3_eco.odb
+write_db $out/$output.odb

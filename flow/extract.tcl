@@ -8,4 +8,4 @@ set ::clock_tree_built 1
 set ::pge_scan_free 1
 read_sdc constraints/pge_func.sdc
 extract_spef $::env(OUT_DIR)/$::env(STAGE).spef
-stage_report $::env(STAGE)
+stage_report $::env(STAGE)_extracted
