@@ -59,4 +59,26 @@ Runs
      - 2
      - 7,341
 
+   * - route-02
+     - fffb619
+     - GDS, one post-route repair round
+     - -43.0
+     - -1,343
+     - +4.5
+     - 0
+     - 0 (router)
+     - 7,776
+   * - full-02
+     - 5e81f65
+     - complete sign-off run, FAIL (stale pending rows), slack and electrical open
+     - -43.0
+     - -1,343
+     - +6.3
+     - 0
+     - 0
+     - 7,776
+
 A dash means the figure does not apply to the run. Each run that decided something has its record beside this table.
+
+``signoff.csv`` holds the figures of the last sign-off run made with ``make signoff RECORD=--record``; it is written by
+the sign-off command (``signoff run --record``), and later runs are held within 2% of it.
