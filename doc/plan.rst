@@ -330,6 +330,14 @@ of the west, middle and east regions, and the tree builder works below it. SRAM 
 hung on the register tree, since the builder would otherwise clock them well ahead of their flip-flops. The staging's 1,024
 nozzle-row gates are balanced as one group.
 
+As built (run route-02), the trunk is not there: the tree builder works on ``clk`` and ``pclk`` from a root buffer at the
+core's centre. Every clock gate is first split into copies that each drive at most 16 registers within 24 um, since a
+nozzle row's 4 flip-flops still spanned a median half-perimeter of 38 um after placement, and the gates then drive their registers
+without a buffer. Registers on an ungated leaf get one buffer that stands for the gate. On sign-off's parasitics this
+tree gives 405.7 ps of insertion and 108.8 ps of skew at SS (full-02), both over the targets; the record of route-02
+lists the tree-stage experiments, among them a trunk to taps in the three thirds of the core (376 ps and 69 ps on
+placement estimates).
+
 Power
 -----
 
