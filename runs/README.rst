@@ -77,6 +77,24 @@ Runs
      - 0
      - 0
      - 7,776
+   * - route-03
+     - 5e81f65
+     - GDS, two post-route repair rounds on route-02
+     - -18.6
+     - -106
+     - +5.0
+     - 0
+     - 0 (router)
+     - 7,786
+   * - full-03
+     - 5e81f65
+     - complete sign-off run, OPEN (slack, electrical)
+     - -18.6
+     - -106
+     - +6.4
+     - 0
+     - 0
+     - 7,786
 
 A dash means the figure does not apply to the run. Each run that decided something has its record beside this table.
 
