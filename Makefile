@@ -22,6 +22,9 @@ PIN_CHANNEL   ?= 8
 WEST_COLUMN   ?= 15
 EAST_COLUMN   ?= 15
 LIST_GAP      ?= 4.32
+# Outline frozen with the RTL at a583c22 (die 212.544 x 142.560 um)
+CORE_WIDTH    := 208.224
+CORE_HEIGHT   := 138.240
 
 # Power grid
 BUMP_PITCH    ?= 40
@@ -84,7 +87,7 @@ $(STAMPS)/synth.sha: FORCE
 	$(call hash_inputs,flow/synth.tcl $(ABC_SCRIPT) $(RTL_FILES),$(VT_LIST) $(CLOCK_PERIOD_PS) $(CLOCK_GATE_MIN_FLOPS) $(DONT_USE_CELLS) $(ABC_SCRIPT) $(SYNTH_UNITS) $(RTL_FILES))
 
 $(STAMPS)/floorplan.sha: $(OUT)/1_synth.v FORCE
-	$(call hash_inputs,$< flow/setup.tcl flow/floorplan.tcl flow/tapcell.tcl flow/scripts/scan_swap.py flow/scripts/place_macros.py flow/scripts/place_pins.py,$(UTILIZATION) $(ASPECT) $(PIN_CHANNEL) $(WEST_COLUMN) $(EAST_COLUMN) $(LIST_GAP))
+	$(call hash_inputs,$< flow/setup.tcl flow/floorplan.tcl flow/tapcell.tcl flow/scripts/scan_swap.py flow/scripts/place_macros.py flow/scripts/place_pins.py,$(UTILIZATION) $(ASPECT) $(PIN_CHANNEL) $(WEST_COLUMN) $(EAST_COLUMN) $(LIST_GAP) $(CORE_WIDTH) $(CORE_HEIGHT))
 
 $(STAMPS)/pdn.sha: $(OUT)/2_floorplan.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/pdn.tcl flow/scripts/bump_sources.py,$(BUMP_PITCH))
@@ -126,7 +129,7 @@ $(OUT)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	@mkdir -p $(LOGS) $(REPORTS)
 	$(call step,2_1_scan,$(PYROAD) flow/scripts/scan_swap.py --netlist $(OUT)/1_synth.v \
 	  --output $(OUT)/2_1_scan.odb --report $(REPORTS)/scan_swap.txt)
-	$(call step,2_2_outline,UTILIZATION=$(UTILIZATION) ASPECT=$(ASPECT) PIN_CHANNEL=$(PIN_CHANNEL) \
+	$(call step,2_2_outline,UTILIZATION=$(UTILIZATION) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT) ASPECT=$(ASPECT) PIN_CHANNEL=$(PIN_CHANNEL) \
 	  WEST_COLUMN=$(WEST_COLUMN) EAST_COLUMN=$(EAST_COLUMN) LIST_GAP=$(LIST_GAP) $(OPENROAD) flow/floorplan.tcl)
 	$(call step,2_3_macros,$(PYROAD) flow/scripts/place_macros.py --input $(OUT)/2_2_outline.odb \
 	  --output $(OUT)/2_3_macros.odb --channel $(PIN_CHANNEL) --west-column $(WEST_COLUMN) \
@@ -227,7 +230,8 @@ check-constraints: $(OUT)/4_place.odb
 
 check-floorplan: $(OUT)/4_place.odb
 	$(PYROAD) tests/floorplan_check.py --floorplan $(OUT)/2_floorplan.odb --placed $< \
-	  --utilization $(UTILIZATION) --channel $(PIN_CHANNEL) --chains $(OUT)/scan_chains.json
+	  --utilization $(UTILIZATION) --channel $(PIN_CHANNEL) --chains $(OUT)/scan_chains.json \
+	  --core $(CORE_WIDTH)x$(CORE_HEIGHT)
 
 # The floorplan check must refuse a mirrored SRAM
 check-floorplan-case: $(OUT)/4_place.odb
@@ -235,6 +239,9 @@ check-floorplan-case: $(OUT)/4_place.odb
 	! $(PYROAD) tests/floorplan_check.py --floorplan $(OUT)/2_floorplan.odb --placed $(OUT)/cases/flipped_sram.odb \
 	  --utilization $(UTILIZATION) --channel $(PIN_CHANNEL) > $(REPORTS)/case_flipped_sram.txt
 	grep "not R0 or MY" $(REPORTS)/case_flipped_sram.txt
+	! $(PYROAD) tests/floorplan_check.py --floorplan $(OUT)/2_floorplan.odb --placed $< \
+	  --utilization $(UTILIZATION) --channel $(PIN_CHANNEL) --core 208.656x$(CORE_HEIGHT) > $(REPORTS)/case_other_core.txt
+	grep "core is not the frozen" $(REPORTS)/case_other_core.txt
 
 clean:
 	rm -rf $(BUILD)

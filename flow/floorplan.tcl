@@ -44,10 +44,19 @@ set least_height [expr {$mask_height + 2 * ($list_height + $::env(LIST_GAP))}]
 set core_height [expr {max(sqrt($core_area / $::env(ASPECT)), $least_height)}]
 
 # Heights on 2.16 um (rows and M4 tracks), rounded to the nearest unless that falls short, and
-# widths on 0.432 um (sites and M5 tracks), taken up from the area over that height
-set core_height [expr {max(round($core_height / 2.16), ceil($least_height / 2.16)) * 2.16}]
-set core_width [expr {max($core_area / $core_height, $least_width)}]
-set core_width [expr {ceil($core_width / 0.432) * 0.432}]
+# widths on 0.432 um (sites and M5 tracks), taken up from the area over that height. This is the
+# outline that the cell area asks for; it is reported beside the frozen one.
+set area_height [expr {max(round($core_height / 2.16), ceil($least_height / 2.16)) * 2.16}]
+set area_width [expr {max($core_area / $area_height, $least_width)}]
+set area_width [expr {ceil($area_width / 0.432) * 0.432}]
+
+# The outline was frozen with the RTL (48% at a583c22) and is a fixed figure from then on, so that
+# a later RTL change cannot move it: CORE_WIDTH x CORE_HEIGHT inside a 2.16 um margin.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+if {$core_width < $least_width || $core_height < $least_height} {
+  error "frozen core $core_width x $core_height um is smaller than the SRAM rows need ($least_width x $least_height)"
+}
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -62,7 +71,9 @@ puts $report [format "cell area after scan um2   %10.1f" $cell_area]
 puts $report [format "SRAM footprints um2        %10.1f" $macro_area]
 puts $report [format "pin channels um2           %10.1f" $channel_area]
 puts $report [format "target utilization %%       %10.1f" $::env(UTILIZATION)]
-puts $report [format "core um                    %.3f x %.3f" $core_width $core_height]
+puts $report [format "core for that area um       %.3f x %.3f" $area_width $area_height]
+puts $report [format "core (frozen) um           %.3f x %.3f" $core_width $core_height]
+puts $report [format "utilization in it %%        %10.1f" [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area - $channel_area)}]]
 puts $report [format "die um                     %.3f x %.3f" $die_width $die_height]
 close $report
 

@@ -75,3 +75,8 @@ min = 990
 [[goal]]
 figure = "bench_tile_to_out_cycles"
 max = 13
+
+# outline at RTL freeze: 48% starting utilization gives a die of 212.544 x 142.560 um
+[[goal]]
+figure = "die_area_um2"
+max = 30301

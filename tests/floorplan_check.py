@@ -15,6 +15,7 @@ parser.add_argument("--utilization", type=float, default=48.0)
 parser.add_argument("--tolerance", type=float, default=2.0)
 parser.add_argument("--channel", type=float, default=8.0)
 parser.add_argument("--halo", type=float, default=1.08)
+parser.add_argument("--core", help="frozen core, WIDTHxHEIGHT in um, with a 2.16 um margin to the die")
 parser.add_argument("--chains", help="chain file of the stitching, whose inversions must hold")
 args = parser.parse_args()
 
@@ -89,6 +90,12 @@ core = corners(block.getCoreArea())
 die = corners(block.getDieArea())
 figures.append(("utilization after placement %", f"{100.0 * cell_area(block) / placeable_area(block):.1f}"))
 figures.append(("core um", f"{(core[2] - core[0]) / dbu:.3f} x {(core[3] - core[1]) / dbu:.3f}"))
+figures.append(("die um", f"{(die[2] - die[0]) / dbu:.3f} x {(die[3] - die[1]) / dbu:.3f}"))
+if args.core:
+    width, height = (round(float(v) * dbu) for v in args.core.split("x"))
+    margin = round(2.16 * dbu)
+    check((core[2] - core[0], core[3] - core[1]) == (width, height), f"core is not the frozen {args.core} um")
+    check(tuple(die) == (0, 0, width + 2 * margin, height + 2 * margin), "die is not the frozen core with its 2.16 um margin")
 
 # SRAMs: R0 or MY only, fixed, on the grid, inside the core, apart from each other
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
