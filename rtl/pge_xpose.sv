@@ -374,8 +374,9 @@ module pge_xpose (
     .write_line     (stage_line),
     .write_rows     (stage_rows),
     .write_data     (stage_data),
-    .read_transpose (drain_strip[0]),
-    .read_beat      (drain_beat),
+    .read_start          (promote),
+    .read_start_transpose(fill_strip[0]),
+    .read_step           (drain_taking),
     .column         (column)
   );
 
