@@ -41,6 +41,10 @@ CLOCK_GATE_SPAN ?= 24
 CLOCK_GATE_CELL ?= ICGx4_ASAP7_75t_SL
 CLOCK_BUFFERS ?= BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 CLOCK_ROOT_BUFFER ?= BUFx12_ASAP7_75t_SL
+CLOCK_TAPS    ?= 8
+CLOCK_TRUNK_BUFFER ?= BUFx24_ASAP7_75t_SL
+CLOCK_TAP_BUFFER ?= BUFx16f_ASAP7_75t_SL
+CLOCK_TAP_STEP ?= 25
 CLOCK_TREE_ARGS ?=
 HOLD_MARGIN   ?= 5
 
@@ -98,7 +102,7 @@ $(STAMPS)/place.sha: $(OUT)/3_pdn.odb FORCE
 
 $(STAMPS)/cts.sha: $(OUT)/4_place.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/scripts/split_clock_gates.py flow/cts.tcl flow/repair.tcl flow/report.tcl \
-	  flow/clock_report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(CLOCK_GATE_GROUP) $(CLOCK_GATE_SPAN) $(CLOCK_GATE_CELL) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_TREE_ARGS) $(HOLD_MARGIN))
+	  flow/clock_report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(CLOCK_GATE_GROUP) $(CLOCK_GATE_SPAN) $(CLOCK_GATE_CELL) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_TAPS) $(CLOCK_TRUNK_BUFFER) $(CLOCK_TAP_BUFFER) $(CLOCK_TAP_STEP) $(CLOCK_TREE_ARGS) $(HOLD_MARGIN))
 
 $(STAMPS)/groute.sha: $(OUT)/5_cts.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/global_route.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(ROUTE_ADJUSTMENT) $(ROUTE_HOLD_MARGIN))
@@ -159,7 +163,8 @@ $(OUT)/5_cts.odb: $(STAMPS)/cts.sha
 	$(call step,5_0_gates,$(PYROAD) flow/scripts/split_clock_gates.py --input $(OUT)/4_place.odb \
 	  --output $(OUT)/5_0_gates.odb --group $(CLOCK_GATE_GROUP) --span $(CLOCK_GATE_SPAN) --report $(REPORTS)/clock_gates.txt)
 	$(call step,5_1_cts,REPAIR_VT_LIST="$(REPAIR_VT_LIST)" CLOCK_BUFFERS="$(CLOCK_BUFFERS)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) \
-	  CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) CLOCK_TREE_ARGS="$(CLOCK_TREE_ARGS)" HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/cts.tcl)
+	  CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) CLOCK_TAPS=$(CLOCK_TAPS) CLOCK_TRUNK_BUFFER=$(CLOCK_TRUNK_BUFFER) \
+	  CLOCK_TAP_BUFFER=$(CLOCK_TAP_BUFFER) CLOCK_TAP_STEP=$(CLOCK_TAP_STEP) CLOCK_TREE_ARGS="$(CLOCK_TREE_ARGS)" HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/cts.tcl)
 
 # Global route with repair on its parasitics and antenna repair
 $(OUT)/6_1_groute.odb: $(STAMPS)/groute.sha

@@ -14,7 +14,7 @@ read_design $::env(OUT_DIR)/$input.odb
 set ::clock_tree_built 1
 set ::pge_scan_free 1
 read_sdc constraints/pge_func.sdc
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set reports $::env(REPORT_DIR)
 set out $::env(OUT_DIR)
 set block [ord::get_db_block]

@@ -6,7 +6,7 @@ set ::pge_scan_free 1
 read_sdc constraints/pge_func.sdc
 
 # Signals on M2 to M7, so M1 stays inside the cells; the clock from M4 up
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # A buffer at every port, and tie cells next to their loads
 buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_R

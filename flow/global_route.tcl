@@ -10,7 +10,7 @@ set ::pge_scan_free 1
 read_sdc constraints/pge_func.sdc
 
 # Signals on M2 to M7, the clock from M4 up, every layer derated alike
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
 set reports $::env(REPORT_DIR)
 # A few overflowing edges are left to the detailed router rather than stopping the run

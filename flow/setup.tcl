@@ -57,10 +57,10 @@ proc read_design {file} {
   # Cells kept out of repair, as in the platform, and DFFHQx4 for want of a scan twin
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* *DFFHQx4* *DFFLQx4*}
 
-  # Parasitics, platform estimate. Clock wires are taken at the M5 value, since the tree runs on
-  # M5 and up and the platform's 51 ohm/um overstates its insertion delay.
+  # Parasitics, platform estimate. Clock wires are taken at the M6 value, since the trunk and the
+  # tree above the leaves run on M6 and M7 and the platform's 51 ohm/um overstates their delay.
   source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer M6
 
   # Supply layers, which the platform leaves without resistance
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
