@@ -141,14 +141,15 @@ for {set index 0} {$index < $tap_count} {incr index} {
 close $report
 detailed_placement
 
-# Trunk wires: on M6 and M7 at the kit's next legal width above the minimum, which is 0.16 um on
-# both (M6.W.3 and M7.W.3 allow only the widths of their tables), and spaced as a wide wire must be
-create_ndr -name clock_trunk -width {M4 0.024 M5 0.024 M6 0.16 M7 0.16} \
-  -spacing {M4 0.048 M5 0.048 M6 0.096 M7 0.096}
-foreach net [list $clk_net $trunk $spine] {
-  $net setNonDefaultRule [$block findNonDefaultRule clock_trunk]
+# Trunk wires on M6 and M7 at double spacing. The width stays at the minimum: the kit allows only the
+# widths of its tables (0.032 um and then 0.16 um on both), and a 0.16 um rule stops global routing
+# with GRT-0228. A jog drawn at twice the minimum width breaks M4.W.3 (two markers in run full-01).
+create_ndr -name clock_root -width {M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
+  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set root_rule [$block findNonDefaultRule clock_root]
+foreach net [list $trunk $spine] {
+  $net setNonDefaultRule $root_rule
 }
-
 
 estimate_parasitics -placement
 # The builder is kept from padding the register tree to the gated branches' estimated depth: its
@@ -160,16 +161,11 @@ clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT
   -clk_nets [concat $tap_nets pclk] -sink_clustering_enable -repair_clock_nets -apply_ndr root_only -no_insertion_delay \
   {*}$::env(CLOCK_TREE_ARGS)
 
-# Root nets of the builder's trees at double spacing. The builder marks the root of every gated
-# branch too (about 900 nets), which crowds global routing, so those go back to the default. The
-# width stays at the minimum: a jog drawn at twice it breaks M4.W.3, which forbids even multiples
-# of the minimum width (two markers in sign-off run full-01).
-create_ndr -name clock_root -width {M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
-  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
-set root_rule [$block findNonDefaultRule clock_root]
+# Root nets of the builder's trees at double spacing too. The builder marks the root of every gated
+# branch as well (about 900 nets), which crowds global routing, so those go back to the default.
 set root_nets 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL" || [$net getName] in {clk clk_trunk clk_spine}} continue
+  if {[$net getNonDefaultRule] eq "NULL" || [$net getName] in {clk_trunk clk_spine}} continue
   if {[regexp {^clknet_[0-9_]+_(clk_tap_[0-9]+|pclk)$} [$net getName]]} {
     $net setNonDefaultRule $root_rule
     incr root_nets
@@ -195,9 +191,9 @@ foreach net_name $tap_nets {
 }
 puts "tap buffers replaced by the builder's roots: $removed"
 
-# The estimates take every clock wire at the minimum width, so the builder's net repair buffers
-# the trunk for a slew that its wide wires do not have. Those buffers are taken out again, and the
-# trunk is kept out of repair from here on.
+# The builder's net repair buffers the trunk wherever its estimate finds the slew high, which undoes
+# the trunk's balance. Those buffers are taken out again, since the trunk's drivers are sized for its
+# wires, and the trunk is kept out of repair once the taps are balanced.
 set removed 0
 foreach net_name {clk_trunk clk_spine} {
   set net [$block findNet $net_name]
