@@ -252,5 +252,6 @@ clean:
 	rm -rf $(BUILD)
 
 include model/model.mk
+include eco/a1.mk
 include checks.mk
 include tests/checks.mk

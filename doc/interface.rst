@@ -4,7 +4,8 @@ Sanicle-PGE interface
 Sanicle-PGE (top module ``pge``) gathers the rows that 64 nozzles cover in a print pass from a row-major band in DRAM,
 transposes them into columns, applies the pass mask and streams the columns to the head data formatter. This document
 gives what is seen at the ports and registers, fully enough to verify the block from it. Sizes and the reasons behind them
-are in the plan.
+are in the plan. It covers revision A0 and the metal-only revision A1, which differs only where the text says "in
+revision A1".
 
 Ports
 -----
@@ -264,6 +265,10 @@ ARREADY, and ARADDR and ARID hold meanwhile. The memory may return bursts of dif
 their beats. A burst must return exactly four beats with RLAST on the fourth. The ID of a burst is issued again only after
 its RLAST beat has been accepted.
 
+In revision A1, the first burst of each tile (nozzle 0) is issued only when at least four IDs are free, and every other
+burst when one is, as in A0. An ID counts as free from the second cycle after its RLAST beat is accepted, so when a tile's
+first burst is presented on AR at most 28 other bursts are outstanding. The order of the bursts does not change.
+
 An error response (RRESP not OKAY) on any beat sets ``INT_STATUS.RD_ERR``. The beat is placed as if it were good, so the
 pass completes with whatever data was returned.
 
@@ -325,11 +330,12 @@ by the core through a request and acknowledge crossing, so such an access takes 
    * - 0x0018
      - ``INT_STATUS``
      - RW1C
-     - bit 0 ``DONE`` (a walk has ended and its last beat has left), bit 1 ``RD_ERR`` (an R beat had an error response)
+     - bit 0 ``DONE`` (a walk has ended and its last beat has left), bit 1 ``RD_ERR`` (an R beat had an error response);
+       in revision A1 also bit 2 ``UNDERRUN`` (see below)
    * - 0x001C
      - ``INT_ENABLE``
      - RW
-     - bits 1:0, enables for the bits of ``INT_STATUS``
+     - bits 1:0, enables for ``DONE`` and ``RD_ERR``; bit 2 is reserved in both revisions
    * - 0x1000 to 0x13FC
      - pass list
      - RW
@@ -341,6 +347,21 @@ by the core through a request and acknowledge crossing, so such an access takes 
 
 Reserved register bits read 0 and ignore writes. ``irq`` is high while any bit of ``INT_STATUS & INT_ENABLE`` is set, a few
 ``pclk`` cycles after the bit changes.
+
+In revision A1, ``INT_STATUS`` bit 2 ``UNDERRUN`` records a gap in the output stream. It is set in a ``clk`` cycle in which
+all of the following hold:
+
+* a run is in progress, it has given its first output beat, and its last output beat (the run's final ``out_last`` beat)
+  has not been given yet,
+* ``out_ready`` is high and ``out_valid`` is low,
+* the cycle is not in the start-up pause after the run's first tile, which lasts from the handshake of the first tile's
+  beat 255 until the second tile's first beat is offered.
+
+So the bit stays clear after a start from idle with the sink always ready, while ``out_ready`` is low, after a run's last
+beat and while the engine is idle. It is set by a gap of a single cycle in the middle of a run with the sink ready, and
+when tile ``k + 1`` (``k`` at least 1) completes 10 cycles late, so that the output waits for it. Like the other bits it
+resets to 0 with the core reset and is cleared by writing 1 to it, and a set in the same cycle as the write wins.
+``INT_ENABLE`` bit 2 stays reserved, so ``UNDERRUN`` never raises ``irq``.
 
 A write must have all four strobes set. A write with any strobe clear, an access to an address not in the table, and a write
 to ``ID`` or ``STATUS`` complete with PSLVERR and no effect; a read of an unmapped address also returns 0. A partial write of

@@ -358,15 +358,97 @@ grid in every region after global placement, within 2% of the cell area. Spare f
 nets, so that a flip-flop used in a later metal change is clocked every cycle, and they are stitched into the chains. The
 ``pclk`` leaf nets exist only in the APB region, so the ``pclk`` spares sit there.
 
-Metal-only changes
-------------------
+Metal-only respin A1
+--------------------
 
-Two changes wait for a later metal-only revision (A1), each under 30 gates on spare cells and on M2 and above:
+Revision A1 keeps the placement and every layer up to M1 of A0 and changes only M2 and above. Its two changes were left
+out of A0 for the DRAM vendor's refresh qualification and a customer's diagnostics request, and both are built from the
+spare clusters placed in A0. A cluster holds a NAND2, a NOR2, an inverter, an AO22, an AOI22 and two SDFH scan flip-flops, which have
+only a QN output and no reset. The flip-flops hang on ungated ``clk`` leaf nets and are stitched into the scan chains in
+A0, so a flip-flop used in A1 is clocked every cycle and can take neither an enable nor a reset pin. Its reset and hold go
+into its D logic. The RTL of A1 is the A0 RTL with ``eco/a1_rtl.patch`` applied, which ``make a1-sources`` does in
+``build/a1``. The interface document gives the behaviour of both changes.
 
-1. A new tile's first gather issues only when at least four read credits are free. A0 issues on a registered free count
-   and uses the first-gather flag to allocate the group, so the change is ``first ? |count[5:2] : |count``.
-2. A sticky status bit records an output underrun: it sets when the sink is ready and no beat is offered between the first
-   and the last beat of a run, except during the one start-up pause after a run's first tile, which is excused by the
-   datapath's second-tile flag. It is cleared by writing 1 and read through the existing status path. An earlier
-   definition (the next tile not yet complete) set the bit on every start and missed gaps of up to 16 cycles, because a
-   tile can be complete while its first strip is still being read (second review, case 3).
+Four-credit rule
+~~~~~~~~~~~~~~~~
+
+A tile's first gather issues only when at least four credits are free, and every other gather when one is. In
+``pge_fill`` the credit term of the issue decision, ``|credit_count``, becomes
+``queue_head.first ? |credit_count[5:2] : |credit_count``. Both inputs are registers beside the issue logic in the west
+column: the six bits of the free count and the first flag of the queue head (bit 3 of ``queue_head``). The new gates
+take the loads of the net that A0 computes as ``|credit_count``, and the group allocation and the AR handshake stay as
+they are. The issue decision closes the tightest loop of the block, so the gates should come from the clusters nearest
+to it.
+
+Underrun status
+~~~~~~~~~~~~~~~
+
+``INT_STATUS.UNDERRUN`` is set in a cycle with ``out_ready & !out_valid & !drained & !startup_window``, all of them nets
+that exist in A0 except the last:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - source
+     - role
+   * - ``out_valid``
+     - head register of the output skid buffer (``pge_out``)
+     - no beat offered
+   * - ``out_ready``
+     - port at the east edge
+     - sink ready
+   * - ``drained``
+     - ``pge_datapath``, the AND of the units' idle terms that A0 registers as ``dp_idle``
+     - low from a run's first gather until its last beat has left the port
+   * - ``startup_window``
+     - new flip-flop in ``pge_xpose``
+     - high from idle until the second tile's first beat is at the port
+
+The first version of this plan let A0's second-tile flag ``second_due`` excuse the start-up pause, but the flag falls
+when the reader takes the second tile, and that happens before the first tile's last beat. In a simulation of the workload run the second tile is
+taken 4 cycles before the first tile's beat 255 leaves the port, and the 16 cycles of pause that follow find the flag
+low. The window therefore takes a spare flip-flop of its own. It is set while ``dp_idle`` is high and cleared once beat 3
+of the second tile's strip 0 has left the staging, which is ``beats_passed[3]`` with ``drain_strip[3]`` low after the
+second take (``run_start`` and ``second_due`` both low). Only four registers lie between the staging and the port, so
+the second tile's first beat has reached the port by then. The window also spans the first tile's beats, which leave
+without a gap once they have begun, since the first tile's strips are read from a full group. It needs no reset, since
+the reset sets ``dp_idle``.
+
+The sticky bit is a second spare flip-flop, ``underrun_flag`` in ``u_bridge``, with
+``next = !rst & (set | (underrun_flag & !(status_clear & data[2])))``. It is read through the existing status path: in
+the decode state ``register_value[2]`` goes to ``acknowledge_data[2]``, whose A0 D logic gives 0 in that state, so one
+AO22 adds the bit. ``INT_ENABLE`` and the interrupt logic do not change. ``out_ready`` arrives 450 ps into the cycle at
+the east pins, so the flag and its set gates should come from the east column's clusters. Its clear and its read cross
+to the register logic in the southeast on ordinary ``clk`` paths.
+
+An earlier definition (the next tile not yet complete) set the bit on every start and missed gaps of up to 16 cycles,
+because a tile can be complete while its first strip is still being read (second review, case 3).
+
+Gate estimate
+~~~~~~~~~~~~~
+
+Both changes were mapped by hand onto the spare cell types. A net that the A0 netlist carries only in the other polarity
+(a flip-flop has only QN) costs an inverter more, at most two or three per change. The count that the ECO flow measures
+on the routed database replaces these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - part
+     - cells (estimate)
+   * - 1
+     - ``|credit_count[5:2]``, ``|credit_count[1:0]`` held off by the first flag, and their OR
+     - 4 NOR2, 1 NAND2, 1 AO22: 6 gates
+   * - 2
+     - start-up window: close term and D logic
+     - 2 NOR2, 1 NAND2, 1 AOI22: 4 gates and 1 flip-flop
+   * - 2
+     - set term, hold and reset of the sticky bit
+     - 1 inverter, 2 NOR2, 2 NAND2, 1 AO22: 6 gates and 1 flip-flop
+   * - 2
+     - read through ``acknowledge_data[2]``
+     - 1 NAND2, 1 NOR2, 1 AO22: 3 gates
+
+Change 1 therefore takes about 6 gates and change 2 about 13 gates and two flip-flops, both well under the limit of 30.

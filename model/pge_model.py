@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Sanicle-PGE reference model: gathers and output beats of a walk, from the interface specification."""
+"""Sanicle-PGE reference model: gathers and output beats of a walk, from the interface specification.
+
+The revision parameter ("A0" or "A1") selects the read-credit rule and the INT_STATUS bits. Gathers and beats are
+the same in both revisions."""
 
 import argparse
 import random
@@ -27,11 +30,15 @@ CTRL_FIRST_MASK = 0x3F << CTRL_FIRST_SHIFT
 STATUS_BUSY = 1 << 0
 INT_DONE = 1 << 0
 INT_RD_ERR = 1 << 1
+INT_UNDERRUN = 1 << 2
+
+REVISIONS = ("A0", "A1")
 
 # geometry
 NOZZLES = 64
 TILE_COLUMNS = 512
 BURST_BYTES = 128
+BEATS_PER_BURST = 4
 BEAT_BITS = 256
 BEATS_PER_TILE = 256
 DESCRIPTORS = 64
@@ -39,6 +46,8 @@ PASS_LIST_WORDS = 2 * DESCRIPTORS
 MASK_BANKS = 4
 MASK_WORDS = 256
 ADDRESS_BITS = 40
+CREDITS = 32
+FIRST_GATHER_CREDITS_A1 = 4
 
 
 def pass_list_address(word, upper):
@@ -178,6 +187,97 @@ def run_walk(memory, pass_list, masks, first):
     gathers = list(gather_addresses(pass_list, first))
     beats = list(output_beats(memory, pass_list, masks, first))
     return Walk(gathers, beats)
+
+
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"revision must be one of {REVISIONS}, got {revision!r}")
+
+
+# read credits
+
+def credits_needed(first, revision="A0"):
+    """Free credits that a gather needs to issue; in A1 the first gather of a tile needs four."""
+    check_revision(revision)
+    return FIRST_GATHER_CREDITS_A1 if revision == "A1" and first else 1
+
+
+def may_issue(free, first, revision="A0"):
+    return free >= credits_needed(first, revision)
+
+
+def burst_schedule(firsts, latency, revision="A0", credits=CREDITS):
+    """(issue cycle, cycle of the first beat) of each gather. Gathers issue in order, at most one a cycle. The
+    memory returns bursts in issue order, one beat a cycle, the first beat at least `latency` cycles after the
+    issue, and a credit comes back with the burst's last beat and may be issued again in that cycle."""
+    schedule = []
+    cycle = 0
+    beat_free = 0
+    for first in firsts:
+        while True:
+            returned = sum(1 for _, start in schedule if start + BEATS_PER_BURST - 1 <= cycle)
+            if may_issue(credits - len(schedule) + returned, first, revision):
+                break
+            cycle += 1
+        start = max(cycle + latency, beat_free)
+        schedule.append((cycle, start))
+        beat_free = start + BEATS_PER_BURST
+        cycle += 1
+    return schedule
+
+
+# output underrun
+
+def underrun_cycles(trace, revision="A0"):
+    """Cycles of one run in which INT_STATUS.UNDERRUN sets, from (out_valid, out_ready) of every clk cycle from
+    the start to the moment the engine is idle again. A0 has no such bit."""
+    check_revision(revision)
+    if revision == "A0":
+        return []
+    beats = sum(1 for valid, ready in trace if valid and ready)
+    given = 0
+    cycles = []
+    for cycle, (valid, ready) in enumerate(trace):
+        # from the first tile's beat 255 to the second tile's first beat
+        pause = given == BEATS_PER_TILE and beats > BEATS_PER_TILE
+        if ready and not valid and 0 < given < beats and not pause:
+            cycles.append(cycle)
+        if valid and ready:
+            given += 1
+    return cycles
+
+
+class InterruptRegisters:
+    """INT_STATUS and INT_ENABLE in the core domain, one clk cycle at a time."""
+
+    def __init__(self, revision="A0"):
+        check_revision(revision)
+        self.revision = revision
+        self.status = 0
+        self.enable = 0
+
+    @property
+    def status_bits(self):
+        return INT_DONE | INT_RD_ERR | (INT_UNDERRUN if self.revision == "A1" else 0)
+
+    # UNDERRUN has no enable, so it never raises irq
+    enable_bits = INT_DONE | INT_RD_ERR
+
+    def reset(self):
+        self.status = 0
+        self.enable = 0
+
+    def clock(self, done=False, read_error=False, underrun=False, clear=0):
+        """One cycle; `clear` is the value written to INT_STATUS in it. A set in the same cycle wins."""
+        sets = (INT_DONE if done else 0) | (INT_RD_ERR if read_error else 0) | (INT_UNDERRUN if underrun else 0)
+        self.status = (self.status & ~clear | sets) & self.status_bits
+
+    def write_enable(self, value):
+        self.enable = value & self.enable_bits
+
+    @property
+    def irq(self):
+        return bool(self.status & self.enable)
 
 
 def pattern_byte(address):

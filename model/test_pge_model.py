@@ -232,3 +232,131 @@ def test_case_files(tmp_path):
 def test_pass_list_size_checked(count):
     with pytest.raises(ValueError):
         pge.walk_descriptors([0] * count, 0)
+
+
+# A1: four free credits for the first gather of a tile
+
+@pytest.mark.parametrize("revision, free, first, expected", [
+    ("A0", 1, True, True),
+    ("A0", 0, False, False),
+    ("A1", 3, True, False),
+    ("A1", 4, True, True),
+    ("A1", 1, False, True),
+    ("A1", 0, False, False),
+])
+def test_credit_rule(revision, free, first, expected):
+    assert pge.may_issue(free, first, revision) == expected
+
+
+def test_first_gather_waits_for_four_credits():
+    # two tiles of four gathers on four credits, 10 cycles of latency, bursts back in order at a beat a cycle:
+    # the first four bursts return their credits at cycles 13, 17, 21 and 25
+    firsts = [True, False, False, False] * 2
+    a0 = [issue for issue, _ in pge.burst_schedule(firsts, 10, "A0", credits=4)]
+    a1 = [issue for issue, _ in pge.burst_schedule(firsts, 10, "A1", credits=4)]
+
+    assert a0 == [0, 1, 2, 3, 13, 17, 21, 25]
+    assert a1 == [0, 1, 2, 3, 25, 26, 27, 28]
+
+
+def test_four_credit_rule_keeps_the_rate_at_32_credits():
+    # at 100 cycles of latency 32 credits cover the bursts in flight with room to spare, so the first gather's
+    # wait for four credits never leaves a gap in the returned data
+    firsts = ([True] + [False] * 63) * 4
+    for revision in pge.REVISIONS:
+        starts = [start for _, start in pge.burst_schedule(firsts, 100, revision)]
+        assert starts == list(range(100, 100 + 4 * len(firsts), 4))
+
+
+def test_revision_is_checked():
+    with pytest.raises(ValueError):
+        pge.credits_needed(True, "B0")
+
+
+# A1: INT_STATUS.UNDERRUN
+
+def stream(*parts):
+    """(out_valid, out_ready) per cycle: ("beats", n) given at once, ("gap", n) with the sink ready,
+    ("stall", n) with the sink not ready and no beat, ("held", n) with a beat held by the sink."""
+    trace = []
+    for kind, count in parts:
+        trace += [{"beats": (1, 1), "gap": (0, 1), "stall": (0, 0), "held": (1, 0)}[kind]] * count
+    return trace
+
+
+def test_no_underrun_after_a_start_from_idle():
+    # latency before the first beat, 16 cycles of start-up pause, then two more tiles and the drain
+    trace = stream(("gap", 120), ("beats", 256), ("gap", 16), ("beats", 512), ("gap", 3))
+
+    assert pge.underrun_cycles(trace, "A1") == []
+
+
+def test_no_underrun_while_the_sink_is_not_ready():
+    trace = stream(("gap", 10), ("beats", 256), ("gap", 16), ("beats", 300), ("stall", 5), ("held", 4),
+                   ("beats", 212), ("gap", 2))
+
+    assert pge.underrun_cycles(trace, "A1") == []
+
+
+def test_one_cycle_gap_sets():
+    trace = stream(("gap", 10), ("beats", 256), ("gap", 16), ("beats", 100), ("gap", 1), ("beats", 156))
+
+    assert pge.underrun_cycles(trace, "A1") == [10 + 256 + 16 + 100]
+
+
+def test_gap_in_the_first_tile_sets():
+    trace = stream(("gap", 10), ("beats", 5), ("gap", 1), ("beats", 251), ("gap", 16), ("beats", 256))
+
+    assert pge.underrun_cycles(trace, "A1") == [15]
+
+
+def test_late_third_tile_sets_but_late_second_tile_does_not():
+    # the second tile 40 cycles late only lengthens the start-up pause; the third 10 cycles late leaves a gap
+    trace = stream(("gap", 10), ("beats", 256), ("gap", 56), ("beats", 256), ("gap", 10), ("beats", 256))
+
+    assert pge.underrun_cycles(trace, "A1") == list(range(10 + 256 + 56 + 256, 10 + 256 + 56 + 256 + 10))
+
+
+def test_no_pause_in_a_run_of_one_tile():
+    trace = stream(("gap", 10), ("beats", 256), ("gap", 4))
+
+    assert pge.underrun_cycles(trace, "A1") == []
+    assert pge.underrun_cycles(stream(("gap", 3), ("beats", 100), ("gap", 2), ("beats", 156)), "A1") == [103, 104]
+
+
+def test_a0_has_no_underrun():
+    trace = stream(("gap", 10), ("beats", 100), ("gap", 1), ("beats", 156))
+
+    assert pge.underrun_cycles(trace, "A0") == []
+
+
+def test_underrun_bit_is_sticky_and_cleared_by_writing_one():
+    registers = pge.InterruptRegisters("A1")
+    registers.write_enable(0xFFFF_FFFF)
+    registers.clock(underrun=True)
+    registers.clock()
+
+    assert registers.status == pge.INT_UNDERRUN
+    assert registers.enable == pge.INT_DONE | pge.INT_RD_ERR
+    assert not registers.irq
+
+    registers.clock(clear=pge.INT_DONE | pge.INT_RD_ERR)
+    assert registers.status == pge.INT_UNDERRUN
+
+    registers.clock(underrun=True, clear=pge.INT_UNDERRUN)
+    assert registers.status == pge.INT_UNDERRUN
+
+    registers.clock(clear=0xFFFF_FFFF)
+    assert registers.status == 0
+
+    registers.clock(done=True, underrun=True)
+    assert registers.irq
+    registers.reset()
+    assert registers.status == 0
+
+
+def test_a0_int_status_has_no_bit_2():
+    registers = pge.InterruptRegisters("A0")
+    registers.clock(done=True, underrun=True)
+
+    assert registers.status == pge.INT_DONE

@@ -19,6 +19,10 @@ const
   -- tile already waits for.
   ONE_WAITING: true;
 
+  -- Free IDs that a tile's first gather needs; every other gather needs
+  -- one. A0 asks for one, A1 for four, which the A1 run checks with six IDs.
+  FIRST_CREDITS: 1;
+
 type
   Id: 0..IDS-1;
   Row: 0..ROWS-1;
@@ -118,6 +122,19 @@ begin
   return 0;
 end;
 
+function free_credits(): 0..IDS;
+var
+  count: 0..IDS;
+begin
+  count := 0;
+  for i: Id do
+    if !slot[i].busy then
+      count := count + 1;
+    endif;
+  end;
+  return count;
+end;
+
 function may_allocate(g: GroupId): boolean;
 begin
   if FIRST_WAITS_COMPLETE & groups[g].state = FILL then
@@ -180,7 +197,7 @@ end;
 -- sequencer and AR channel
 rule "issue gather"
   issue_tile < TILES
-  & exists i: Id do !slot[i].busy end
+  & free_credits() >= (issue_row = 0 ? FIRST_CREDITS : 1)
   & (issue_row != 0 | may_allocate(issue_tile % 2))
 ==>
 var

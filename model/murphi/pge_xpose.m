@@ -7,6 +7,10 @@ const
   CREDITS: 3;
   HOLD: 3;
 
+  -- Free credits that a tile's first gather needs; every other gather needs
+  -- one. A0 asks for one, A1 for four, which the A1 run checks with five.
+  FIRST_CREDITS: 1;
+
   -- Set to false to let any tile write through while the staging is empty.
   NEXT_DUE_ONLY: true;
 
@@ -401,7 +405,7 @@ ruleset choice: Choice; ready: boolean do
     endif;
 
     -- gather issue; a first gather also allocates the tile's group
-    if issue_tile < TILES & credits_used < CREDITS then
+    if issue_tile < TILES & CREDITS - credits_used >= (issue_row = 0 ? FIRST_CREDITS : 1) then
       g := issue_tile % 2;
       issue := true;
       if issue_row != 0 then
