@@ -45,6 +45,11 @@ CLOCK_TAPS    ?= 8
 CLOCK_TRUNK_BUFFER ?= BUFx24_ASAP7_75t_SL
 CLOCK_TAP_BUFFER ?= BUFx16f_ASAP7_75t_SL
 CLOCK_TAP_STEP ?= 25
+
+# Scan enable tree, built after the clock gates are split
+SCAN_ENABLE_BUFFER ?= BUFx8_ASAP7_75t_R
+SCAN_ENABLE_LEAF   ?= 32
+SCAN_ENABLE_SPAN   ?= 30
 CLOCK_TREE_ARGS ?=
 HOLD_MARGIN   ?= 5
 
@@ -101,8 +106,8 @@ $(STAMPS)/place.sha: $(OUT)/3_pdn.odb FORCE
 	  flow/place.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(PLACE_DENSITY) $(REPAIR_VT_LIST) $(SPARE_PITCH) $(SCAN_CHAINS))
 
 $(STAMPS)/cts.sha: $(OUT)/4_place.odb FORCE
-	$(call hash_inputs,$< flow/setup.tcl flow/scripts/split_clock_gates.py flow/cts.tcl flow/repair.tcl flow/report.tcl \
-	  flow/clock_report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(CLOCK_GATE_GROUP) $(CLOCK_GATE_SPAN) $(CLOCK_GATE_CELL) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_TAPS) $(CLOCK_TRUNK_BUFFER) $(CLOCK_TAP_BUFFER) $(CLOCK_TAP_STEP) $(CLOCK_TREE_ARGS) $(HOLD_MARGIN))
+	$(call hash_inputs,$< flow/setup.tcl flow/scripts/split_clock_gates.py flow/scripts/scan_enable_tree.py flow/cts.tcl flow/repair.tcl flow/report.tcl \
+	  flow/clock_report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(CLOCK_GATE_GROUP) $(CLOCK_GATE_SPAN) $(CLOCK_GATE_CELL) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_TAPS) $(CLOCK_TRUNK_BUFFER) $(CLOCK_TAP_BUFFER) $(CLOCK_TAP_STEP) $(CLOCK_TREE_ARGS) $(HOLD_MARGIN) $(SCAN_ENABLE_BUFFER) $(SCAN_ENABLE_LEAF) $(SCAN_ENABLE_SPAN))
 
 $(STAMPS)/groute.sha: $(OUT)/5_cts.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/global_route.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(ROUTE_ADJUSTMENT) $(ROUTE_HOLD_MARGIN))
@@ -161,7 +166,10 @@ $(OUT)/4_place.odb: $(STAMPS)/place.sha
 # Clock tree, then setup and hold repair on the propagated clocks, and the clock figures by corner
 $(OUT)/5_cts.odb: $(STAMPS)/cts.sha
 	$(call step,5_0_gates,$(PYROAD) flow/scripts/split_clock_gates.py --input $(OUT)/4_place.odb \
-	  --output $(OUT)/5_0_gates.odb --group $(CLOCK_GATE_GROUP) --span $(CLOCK_GATE_SPAN) --report $(REPORTS)/clock_gates.txt)
+	  --output $(OUT)/5_0_split.odb --group $(CLOCK_GATE_GROUP) --span $(CLOCK_GATE_SPAN) --report $(REPORTS)/clock_gates.txt)
+	$(call step,5_0_scan_enable,$(PYROAD) flow/scripts/scan_enable_tree.py --input $(OUT)/5_0_split.odb \
+	  --output $(OUT)/5_0_gates.odb --buffer $(SCAN_ENABLE_BUFFER) --leaf-sinks $(SCAN_ENABLE_LEAF) \
+	  --leaf-span $(SCAN_ENABLE_SPAN) --report $(REPORTS)/scan_enable_tree.txt)
 	$(call step,5_1_cts,REPAIR_VT_LIST="$(REPAIR_VT_LIST)" CLOCK_BUFFERS="$(CLOCK_BUFFERS)" CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) \
 	  CLOCK_ROOT_BUFFER=$(CLOCK_ROOT_BUFFER) CLOCK_TAPS=$(CLOCK_TAPS) CLOCK_TRUNK_BUFFER=$(CLOCK_TRUNK_BUFFER) \
 	  CLOCK_TAP_BUFFER=$(CLOCK_TAP_BUFFER) CLOCK_TAP_STEP=$(CLOCK_TAP_STEP) CLOCK_TREE_ARGS="$(CLOCK_TREE_ARGS)" HOLD_MARGIN=$(HOLD_MARGIN) $(OPENROAD) flow/cts.tcl)

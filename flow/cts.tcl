@@ -413,8 +413,8 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_latency > $::env(REPORT_DIR)/5_cts_latency.rpt
 
-# The split gates and the SRAM clock buffers put new loads on scan_en and the enables, which
-# placement's repair never saw: in full-01 one scan_en buffer drove 200 gate SE pins at 1.3 ns.
+# The split gates and the SRAM clock buffers put new loads on the gate enables, which placement's
+# repair never saw. scan_en has its own tree, built after the split.
 repair_design
 repair_setup
 
