@@ -324,19 +324,63 @@ SRAM footprints and their pin channels, and it is 48% at the first placement.
 Clock tree
 ----------
 
-The tree starts at ``clk`` at the northwest corner and must reach the east edge, which is farthest, within 350 ps at every
-corner with no more than 80 ps of skew. A trunk on M6 and M7 at double width and spacing runs from the corner to the centres
-of the west, middle and east regions, and the tree builder works below it. SRAM clock pins are taken off the macro tree and
-hung on the register tree, since the builder would otherwise clock them well ahead of their flip-flops. The staging's 1,024
-nozzle-row gates are balanced as one group.
+The tree starts at ``clk`` at the northwest corner and must reach every register within 350 ps at every corner with no
+more than 80 ps of skew. The east edge is farthest, about 200 um of wire from the port, so the budget is set at SS, where
+every stage is slowest.
 
-As built (run route-02), the trunk is not there: the tree builder works on ``clk`` and ``pclk`` from a root buffer at the
-core's centre. Every clock gate is first split into copies that each drive at most 16 registers within 24 um, since a
-nozzle row's 4 flip-flops still spanned a median half-perimeter of 38 um after placement, and the gates then drive their registers
-without a buffer. Registers on an ungated leaf get one buffer that stands for the gate. On sign-off's parasitics this
-tree gives 405.7 ps of insertion and 108.8 ps of skew at SS (full-02), both over the targets; the record of route-02
-lists the tree-stage experiments, among them a trunk to taps in the three thirds of the core (376 ps and 69 ps on
-placement estimates).
+The tree has three parts. A BUFx24 beside the port drives the trunk to a centre buffer, also a BUFx24. The centre buffer
+drives the spine, which reaches eight taps. The taps stand at the centres of eight clusters of sinks, found by k-means
+over the places of the clock gates and the ungated registers, and the centre buffer stands at the middle of the taps'
+bounding box, which keeps its longest branch short. The tree builder works only below the taps, so each of its trees
+covers about 60 by 60 um. Trunk and spine run on M6 and M7 at double spacing, as do the roots of the builder's trees.
+Global routing keeps every clock net above the leaves on M6 and M7. The kit allows only the widths of its table on these
+layers (0.032 um, then 0.16 um), and a rule at 0.16 um stops the global router (GRT-0228), so the trunk keeps the minimum
+width and relies on its drivers. The builder's net repair would buffer the trunk at whatever point its estimate shows a
+high slew, so those buffers are taken out again and the trunk is kept out of later repair.
+
+A tap whose tree comes out a level shallower than the deepest one gets a buffer ahead of its root, which evens the taps
+to within half a buffer delay. SRAM clock pins are taken off the macro tree and hung on the nearest ungated leaf through a
+buffer of their own, since the builder would otherwise clock them well ahead of their flip-flops. Every clock gate is
+first split into copies that each drive at most 16 registers within 24 um, and the gates drive their registers without a
+buffer. Registers on an ungated leaf get one buffer that stands for the gate.
+
+The budget below is read from the tree stage of run full-04 on placement estimates at SS, with clock wires taken at M6's
+resistance and capacitance. It gives 327 ps of insertion and 76 ps of skew, against 350 and 80.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - cells and wire
+     - SS delay, ps
+   * - port to the port buffer
+     - 4 um
+     - 12
+   * - port buffer and trunk
+     - BUFx24, 158 um on M6 and M7
+     - 55
+   * - centre buffer and spine
+     - BUFx24, 267 um to eight taps
+     - 67 to 70
+   * - tree below a tap
+     - root and one or two levels of BUFx12, leaf BUFx8
+     - 140 to 145
+   * - clock gate or its stand-in buffer, and the last wire
+     - ICGx4, or BUFx4 on an ungated leaf
+     - 35
+   * - insertion, latest sink
+     -
+     - 327
+   * - insertion, earliest register
+     -
+     - 251
+
+Most of the skew lies inside the taps' trees. The taps' roots see the clock between 123 and 137 ps, but within one tap
+the registers spread over 40 to 70 ps, and the registers on ungated leaves, whose stand-in buffer drives up to 20 of them,
+come latest (up to 327 ps, against 315 ps for the latest gated register). The margin against 80 ps is therefore small,
+and the routed tree is judged on sign-off's parasitics by the project's clock check. The earlier tree, with the builder working from a root buffer at the
+core's centre, gave 405.7 ps and 108.8 ps on sign-off's parasitics (run full-03). Of that, 129 ps lay between the port and
+the root.
 
 Power
 -----

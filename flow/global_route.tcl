@@ -17,17 +17,19 @@ set reports $::env(REPORT_DIR)
 global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_congestion.rpt -verbose \
   -allow_congestion
 
-# Repair on routed estimates, then the moved cells are routed again. A round's own moves and
+# Repair on routed estimates, then the whole design is routed again. A round's own moves and
 # reroutes change the estimates (route-01 came back from a round at +0.4 ps setup and +0.1 ps hold
 # to -78.8 ps and -27.6 ps), so rounds repeat until the rerouted design needs none. The hold margin
-# covers what this estimate still misses against the extracted layout.
+# covers what this estimate still misses against the extracted layout. The reroute is a full one:
+# the incremental router stopped on GRT-0228 (an edge's usage wrapped to 65535) in run full-04,
+# and a full global route takes about a minute here.
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
   puts [format "global route round %d: setup %.1f ps, hold %.1f ps" $round $setup $hold]
+  report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -format full_clock_expanded
   if {$setup >= 0 && $hold >= $::env(ROUTE_HOLD_MARGIN) && $round > 1} break
-  global_route -start_incremental
   repair_design
   repair_setup
   set_dont_use {*_L *_SL}
@@ -35,7 +37,7 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -max_buffer_percent 40 -repair_tns 100
   detailed_placement
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair.rpt
+  global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_congestion_repair.rpt -allow_congestion
 }
 
 # Antennas after global route. The kit's LEF may state no rules, which leaves nothing to repair.
