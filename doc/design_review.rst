@@ -122,10 +122,86 @@ Second review
      - The A1 underrun bit as planned sets on every start from idle and misses gaps of up to 16 cycles.
      - minor
      - Redefined: the bit sets when the sink is ready and no beat is offered between a run's first and last beats, except
-       in the start-up pause, which the datapath's second-tile flag marks.
-     - the A1 bench run, not built yet
+       in the start-up pause. The second-tile flag falls before the pause starts (it flagged all 16 pause cycles of the
+       workload), so the pause is marked by a window flip-flop of its own, ``startup_window``, from idle until beat 3
+       of the second tile's strip 0 has left the staging.
+     - A1 bench: ``workload`` (bit clear after a start from idle), ``backpressure`` (set by a one-cycle gap and by a
+       tile 10 cycles late, not set with the sink not ready), every walk (port-level reference); run function-a1
    * - 4
      - An SRAM write made by the core just before a core reset is answered with PSLVERR, although the word has changed.
      - minor
      - The interface states that such a write may or may not have taken effect and must be repeated.
      - ``reset_phase`` (response and memory word checked against the outcome table of the interface)
+
+Review of the A1 patch
+----------------------
+
+The A1 patch was reviewed against the interface document's A1 rules, the plan's A1 section and the patch alone, by working
+cases through it, with a four-state simulation of the patched RTL driven only at the ports (84 runs, a per-cycle reference
+of the underrun rule built from port signals, and the four-credit rule checked at every tile's first burst). The checks
+were seen to fail on A0 and on four broken copies of the patch. No timing, equivalence or gate-level run was part of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - item
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - A1
+     - Three tapped terms are combinational in A0 and may not survive synthesis as nets: ``|credit_count``, ``drained``
+       and ``status_clear``.
+     - medium
+     - The ECO maps each cone onto nets found in the routed A0 netlist, with the ``dp_idle`` flip-flop's D net standing
+       for ``drained`` (same results in every reviewed case), and rebuilds a term that is missing.
+     - equivalence of the A1 netlist with the patched RTL in the A1 sign-off run
+   * - A2
+     - A cluster holds one NOR2, so the planned four NOR2 of change 1 would spread over four clusters next to the issue
+       loop, and clusters have no tie cell.
+     - medium
+     - AO22 and AOI22 with paired inputs stand in for OR2, NOR2 and NAND2 (mappings proven by SAT): change 1 takes 6
+       gates in 2 clusters, change 2 about 14 gates and 2 flip-flops.
+     - gate count per change in the A1 ECO record
+   * - A3
+     - Change 1 adds a gate level to the issue loop, the set path starts at ``out_ready``, and the two new flip-flops
+       on ungated leaves feed flip-flops that may sit behind clock gates (hold).
+     - medium
+     - Left to the ECO's timing.
+     - setup at SS and hold at FF in the A1 sign-off run
+   * - A4
+     - The used spare flip-flops stay in their chains and take D with ``scan_en`` low; A0 scan patterns will miscompare
+       on A1.
+     - low
+     - Patterns are regenerated for A1.
+     - scan flush of every chain on the A1 database
+   * - A5
+     - Reset and X: the flag and the window have no reset pin; after core reset the flag is 0 and the window 1, and a
+       core reset mid-run clears a set flag.
+     - OK
+     - None needed.
+     - ``core_reset``, ``both_resets``, ``apb_reset`` of the A1 bench; the four-state run on A1
+   * - A6
+     - Read path: bit 2 of the core's read data was always 0 for INT_STATUS in A0 and already crossed to the APB side;
+       a set in the cycle of a write-1-to-clear wins; ``irq`` ignores the bit.
+     - OK
+     - The same-cycle case cannot be seen at the ports and is not checked by the A1 bench.
+     - the A1 bench's INT_STATUS checks after every walk
+   * - A7
+     - Underrun rule: passes of 1, 2 and 4 tiles, late tiles (1 to 40 cycles), long latencies, interleaved returns,
+       back-to-back runs and a reset mid-run give no mismatch against the rule.
+     - OK
+     - The window spans the whole first tile, which leaves no gap in A0, so nothing is missed.
+     - ``backpressure``, ``random``, ``interleave`` of the A1 bench
+   * - A8
+     - A second tile 30 cycles late or more makes tile 2 start by write-through, with its own pause, which sets the bit.
+     - low
+     - This follows the rule; the interface's "pauses once" holds only with the memory on time.
+     - not covered by a bench run
+   * - A9
+     - Four-credit rule at the boundary: held at 3 free credits, issued at 4, at most 28 other bursts outstanding, no
+       deadlock since nothing else issues while a first gather waits.
+     - OK
+     - None needed.
+     - ``first_tile`` of the A1 bench (1, 2 and 3 credits free), Murphi ``fill_a1`` and ``xpose_a1``

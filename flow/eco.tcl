@@ -22,6 +22,11 @@ set block [ord::get_db_block]
 # Nets that repair changes lose their extracted parasitics and are estimated again. The estimate
 # is set to placement first, since without one they fall back to wire-load models with no wire,
 # which let the first repair of route-02 report +0.1 ps where extraction then read -43 ps.
+# Those nets come back from the router where they were, but the placement estimate has no vias and
+# takes average wire values: on the nets that the first round of route-03 touched, extraction read
+# 1.28 times the estimate's capacitance and 1.19 times its resistance, and the round's estimate was
+# 34 ps optimistic on its worst paths. The signal wire estimate is scaled to that for this session.
+set_wire_rc -signal -resistance 3.85e-02 -capacitance 2.22e-01
 estimate_parasitics -placement
 read_spef $out/$input.spef
 
