@@ -71,7 +71,7 @@ export OUT_DIR := $(OUT)
 export REPORT_DIR := $(REPORTS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts groute route eco final picture ci-flow check-constraints check-floorplan check-floorplan-case clean FORCE
+.PHONY: synth floorplan pdn place cts groute route eco slew final picture ci-flow check-constraints check-floorplan check-floorplan-case clean FORCE
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -81,6 +81,7 @@ cts: $(OUT)/5_cts.odb $(REPORTS)/5_cts_clock_slow.txt
 groute: $(OUT)/6_1_groute.odb
 route: $(OUT)/6_2_droute.odb
 eco: $(OUT)/6_3_eco.odb
+slew: $(OUT)/6_3_slew.odb
 final: $(OUT)/6_final.gds $(REPORTS)/6_final_clock_slow.txt
 $(OUT)/6_final.odb: $(OUT)/6_final.gds
 
@@ -118,7 +119,10 @@ $(STAMPS)/droute.sha: $(OUT)/6_1_groute.odb FORCE
 $(STAMPS)/eco.sha: $(OUT)/6_2_droute.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN))
 
-$(STAMPS)/final.sha: $(OUT)/6_3_eco.odb FORCE
+$(STAMPS)/slew.sha: $(OUT)/6_3_eco.odb FORCE
+	$(call hash_inputs,$< flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_slew.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN))
+
+$(STAMPS)/final.sha: $(OUT)/6_3_slew.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/final.tcl flow/report.tcl flow/clock_report.tcl flow/scripts/stream_gds.py constraints/pge_func.sdc,$(REPAIR_VT_LIST))
 
 # A step's log goes to its file, and its end to the terminal when the step fails
@@ -192,6 +196,12 @@ $(OUT)/6_3_eco.odb: $(STAMPS)/eco.sha
 	$(call step,6_3_extract_2,STAGE=6_3_eco_1 REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/extract.tcl)
 	$(call step,6_3_eco_2,ECO_INPUT=6_3_eco_1 ECO_OUTPUT=6_3_eco REPAIR_VT_LIST="$(REPAIR_VT_LIST)" \
 	  HOLD_MARGIN=$(HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(OPENROAD) flow/eco.tcl)
+
+# A last round for nets that are still over the slew limit on the extracted layout
+$(OUT)/6_3_slew.odb: $(STAMPS)/slew.sha
+	$(call step,6_3_extract_3,STAGE=6_3_eco REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/extract.tcl)
+	$(call step,6_3_slew,ECO_INPUT=6_3_eco ECO_OUTPUT=6_3_slew REPAIR_VT_LIST="$(REPAIR_VT_LIST)" \
+	  HOLD_MARGIN=$(HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(OPENROAD) flow/eco_slew.tcl)
 
 # Fill, the final database, netlist and DEF, and the GDS streamed from them
 $(OUT)/6_final.gds: $(STAMPS)/final.sha
