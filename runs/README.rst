@@ -95,6 +95,33 @@ Runs
      - 0
      - 0
      - 7,786
+   * - function-a1
+     - 16147af
+     - A1 bench, coverage, mutants on the patched RTL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - full-04
+     - 230bb6d
+     - complete sign-off run from an empty build folder, FAIL (rtl); clock targets met
+     - +11.4
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 7,827
+   * - trial-16
+     - not landed
+     - global route only: a select copy per segment and a 30 ps margin, not carried on
+     - -97.4 (estimate)
+     - -2,356
+     - -1.1
+     - 0
+     - not routed
+     - not read
 
 A dash means the figure does not apply to the run. Each run that decided something has its record beside this table.
 

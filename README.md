@@ -7,66 +7,66 @@ through a two-tile SRAM buffer and a register transpose, applies the pass mask a
 1.0 GHz, 32 GB/s, which matches one LPDDR5-8000 x32 channel. The block is ASAP7, about 41,000 standard cells and 13 SRAMs,
 hardened flat as level `pge`.
 
-![routed pge](runs/route-02/layout.png)
+![routed pge](runs/full-04/layout.png)
 
-*Routed layout of run route-02: tile banks north and south of the staging in the west half, mask banks in the east
+*Routed layout of run full-04: tile banks north and south of the staging in the west half, mask banks in the east
 half, the pass-list SRAM in the southeast.*
 
 ## Targets and results
 
 Figures name the commit and the run that made them; records are in `runs/`. The design is **not signed off**: the
-last complete `signoff run` (full-03) ends in SIGNOFF OPEN: every check that fails is on the pending list in
-`signoff/pending`, with its figure.
+last complete `make signoff` (full-04, commit 230bb6d) ends in SIGNOFF FAIL with 27 checks passing and one failing,
+the RTL check (`rtl`), which is now on the pending list in `signoff/pending`. Every other target of the specification
+is met in that run, the clock targets included.
 
-RTL freeze: commit a583c22. The 48% rule on the frozen design gives a core of 208.224 x 138.240 um and a die of
-212.544 x 142.560 um (30,300 um2), for the outline to join the limits. Later RTL changes need a reason from a report, a
-review or a failing test.
+RTL freeze: commit a583c22, with later changes to the staging's column select (ae687ed) for the setup miss of
+full-03. The outline is frozen in the locked limits: core 208.224 x 138.240 um, die 212.544 x 142.560 um (30,300 um2).
 
 | target (specification) | measured | commit, run |
 |---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | setup -18.6 ps on the routed layout (11 endpoints, the staging's column select), after two post-route repair rounds; -43.0 ps after one | 5e81f65, full-03; full-02 |
-| hold at FF, 8 ps uncertainty | +6.4 ps | 5e81f65, full-03 |
-| port budgets: AXI 400 ps, stream 450 ps, APB 5 ns, from the mean clock arrival | sdc, constrained, exceptions and port skew (45.5 ps of 50) pass | 5e81f65, full-03 |
-| modes `func` and `shift` at 100 MHz, full scan, clock gating | both modes timed; 8 chains (7 on `clk`, 1 on `pclk`) flush through the final netlist; 2,500 clock gates | 5e81f65, full-03 |
-| outline about 3:2, 48% starting utilization | core 208.2 x 138.2 um (1.51:1), 47.8% at floorplan | 5e81f65, full-03 |
-| clock insertion at most 350 ps, every corner | 405.6 ps at SS, 319.5 at TT, 276.0 at FF (own check, sign-off's SPEF) | 5e81f65, full-03 |
-| clock skew at most 80 ps | 108.9 ps at SS, 88.5 at TT, 80.7 at FF (own check) | 5e81f65, full-03 |
-| clock pin slew at TT at most 60 ps (sign-off limit) | 57.1 ps | 5e81f65, full-03 |
-| signals on M1 to M7, M8 and M9 for power | routing passes with signals on M2 to M7; DRC 0 markers beyond the stock rules; LVS passes | 5e81f65, full-03 |
-| slew and capacitance limits | capacitance passes; 35 slew misses at SS on staging clock-gate SE pins (351 ps against 320) | 5e81f65, full-03 |
-| static IR drop within 2% per rail | 1.22% at the 40 um bump sites | 5e81f65, full-03 |
-| SLVT at most 25% of cells | 8.53% | 5e81f65, full-03 |
-| spare cells within 2% of cell area in every region | spare check passes, 84 spare flip-flops on ungated leaves and on the chains | 5e81f65, full-03 |
-| `bench_out_beats_per_kcycle` at least 990 | 997 | 5e81f65, full-03 |
-| `bench_tile_to_out_cycles` at most 13 | 8 | 5e81f65, full-03 |
-| about 50,000 cells (estimate) | 41,141 at synthesis, so the planned size is corrected to about 41,000; 47,832 routed | 5e81f65, full-03 |
-| coverage 90% of lines and branches | 98.2% and 98.0% | 5e81f65, full-03 |
-| mutants: 26 of 30, and 14 of 20 in control | 30 of 30, and 19 of 20 | 5e81f65, full-03 |
-| power in the workload window | 123.4 mW (90 mW of it in the SRAMs) | 5e81f65, full-03 |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | setup +11.4 ps on the routed layout, every mode and corner | 230bb6d, full-04 |
+| hold at FF, 8 ps uncertainty | +5.2 ps | 230bb6d, full-04 |
+| port budgets: AXI 400 ps, stream 450 ps, APB 5 ns, from the mean clock arrival | sdc, constrained, exceptions pass; port skew 22.4 ps of 50 at SS | 230bb6d, full-04 |
+| modes `func` and `shift` at 100 MHz, full scan, clock gating | both modes timed; 8 chains (7 on `clk`, 1 on `pclk`) flush through the final netlist | 230bb6d, full-04 |
+| outline about 3:2, 48% starting utilization, die at most 30,301 um2 | core 208.2 x 138.2 um (1.51:1), 47.8% at floorplan, die 30,300 um2 | 230bb6d, full-04 |
+| clock insertion at most 350 ps, every corner | 330.9 ps at SS, 264.6 at TT, 230.4 at FF, both modes (own check, extracted) | 230bb6d, full-04 |
+| clock skew at most 80 ps | 76.8 ps at SS, 59.3 at TT, 51.6 at FF, both modes (own check) | 230bb6d, full-04 |
+| clock pin slew at TT at most 60 ps (sign-off limit) | 58.2 ps | 230bb6d, full-04 |
+| signals on M1 to M7, M8 and M9 for power | routing passes with signals on M2 to M7; DRC 0 markers beyond the stock rules; LVS passes | 230bb6d, full-04 |
+| slew and capacitance limits | pass, worst slew 317.9 ps of 320 at SS | 230bb6d, full-04 |
+| static IR drop within 2% per rail | 1.10% on VDD, 1.19% on VSS, at the 40 um bump sites | 230bb6d, full-04 |
+| SLVT at most 25% of cells | 9.14% | 230bb6d, full-04 |
+| spare cells within 2% of cell area in every region | spare check passes, 84 spare flip-flops on ungated leaves and on the chains | 230bb6d, full-04 |
+| `bench_out_beats_per_kcycle` at least 990 | 997 | 230bb6d, full-04 |
+| `bench_tile_to_out_cycles` at most 13 | 8 | 230bb6d, full-04 |
+| about 50,000 cells (estimate) | 41,178 at synthesis, so the planned size is corrected to about 41,000; 47,743 routed | 230bb6d, full-04 |
+| coverage 90% of lines and branches | 98.2% and 98.0% | 230bb6d, full-04 |
+| mutants: 26 of 30, and 14 of 20 in control | 30 of 30, and 19 of 20 | 230bb6d, full-04 |
+| equivalence of the final netlist with its synthesis and with the RTL | equiv passes; **rtl fails**: 168 RTL and 74 netlist registers unpaired | 230bb6d, full-04 |
+| power in the workload window | 124.2 mW (90 mW of it in the SRAMs, typical-only models, so an estimate) | 230bb6d, full-04 |
 
 ## Status
 
-Closed: the specification (`doc/`), the two Murphi models and the Python reference model, the full RTL (frozen at
-a583c22), the testbench with twelve runs, mutants and coverage in CI, constraints for both modes, the flow from
-synthesis to GDS with post-route repair, the hand-off views (`make views`), and `make signoff`, which runs the
-sign-off command and every own check. In full-03, 27 checks pass, among them hold, clock pin slew, DRC, LVS,
-routing, equivalence, crossings, gate-level simulation, power and IR drop.
+Closed: the specification (`doc/`), the Murphi models and the Python reference model (both with the A1 rules), the full
+RTL, the testbench with twelve runs, constraints for both modes, the flow from synthesis to GDS, and `make signoff`,
+which runs the sign-off command and every own check. In full-04 the designed clock trunk meets insertion and skew at
+every corner, setup and slew pass after the post-route repair rounds, and 27 sign-off checks pass, among them hold,
+clock pin slew, DRC, LVS, routing, equivalence, crossings, gate-level simulation, power and IR drop.
 
-Open (each in `signoff/pending`):
-- Setup at SS, -18.6 ps, on paths from the drain beat counter through the staging's 31-way column select. Each
-  post-route repair round reads 20 to 30 ps better on its own estimate than the next extraction does
-  (`runs/route-03.rst`); registering the decoded column select a cycle earlier would take the fan-out off these
-  paths, an RTL change after freeze that this miss would justify.
-- 35 slew misses on staging clock-gate SE pins, the far ends of the `scan_en` tree, which the repair session's
-  `repair_design` does not count as misses.
-- Clock insertion (405.6 ps at SS against 350) and skew (108.9 ps against 80), measured by the own clock check. The
-  port sits at the northwest corner and the tree's root at the core's centre, 129 ps apart at SS; the latest registers
-  stand in the southeast. Three kinds of attempt are recorded in `runs/route-02.rst`: the stock builder (full-01), the
-  builder on the port nets with every gate split to a local group (full-02), and builder settings and a trunk to three
-  taps at the tree stage (estimates). The plan's M6/M7 trunk is not built.
+Open:
+- The RTL check (`signoff/pending`). Synthesis merged the four copies of the staging's column select (ae687ed) into
+  one, since the `keep` attribute on their wires does not stop the merge, and the check then pairs neither those
+  registers nor 66 others in modules that full-03 paired, among them `u_seq.queue` and `u_bridge.state`. The final
+  netlist equals its synthesis (equiv) and passes every bench run at gate level. The next run takes the copies out of
+  the RTL. A `[[retimed]]` entry for the copies was tried on the same database and left 66 and 68 registers unpaired.
+- The clock-pin slew at TT (58.2 ps of 60), the skew at SS (76.8 ps of 80) and the worst signal slew (317.9 of 320 ps)
+  pass with little margin.
 - One mutant survives in control logic (`runs/function-01.rst`); it is implied by the term beside it, so no test can
   reach it.
-- The metal-only respin (A1) is not started.
+- The metal-only respin A1: specification, RTL and testbench patches, models and the function checks are done
+  (`runs/function-a1.rst`). The ECO on the routed A0 database, its sign-off configuration's layout part, the spares
+  record and the A1 views are not landed.
+- Release 1.0 is not declared.
 
 ## Building and testing
 
@@ -76,8 +76,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command on the RTL (lock, design, bench, coverage, mutants), the flow from synthesis to placement with
 its constraint and floorplan checks, the early sign-off run on the placed database, the reference model's tests and the
-four-state reset check. Other targets: `make model` (Murphi models, outside CI), `make synth`, `make floorplan`,
-`make place`, `make cts`, `make route`, `make eco` (post-route repair in two rounds), `make final`, `make views`
+four-state reset check. Other targets: `make model` (Murphi models of A0 and A1, outside CI), `make a1-sources` (the A1 RTL and testbench, patched into `build/a1`), `make synth`, `make floorplan`,
+`make place`, `make cts`, `make route`, `make eco` (post-route repair in two rounds), `make slew` (a last round for nets still over the slew limit), `make final`, `make views`
 (GDS, LEF, a Liberty model per corner, netlist, SPEF and SDC in `build/pge/views`), and `make signoff`, which builds to
 GDS and runs the whole sign-off command and the own checks (hours, outside CI; `RECORD=--record` writes
 `runs/signoff.csv`). Results go to `build/`, which is not committed.
@@ -93,6 +93,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and rumur for `make model`.
 | `doc/` | specification (`plan.rst`, `interface.rst`), integration notes, design review table |
 | `rtl/`, `sim/` | RTL, one module per file, and behavioural models of the three SRAM macros |
 | `tb/` | the self-checking testbench, twelve runs named in `design.json` |
+| `eco/` | the metal-only respin A1: RTL and testbench patches, their make rules and design file |
 | `model/` | Python reference model and the Murphi protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis, floorplan, power grid, placement and later stages, driven by the `Makefile` |
