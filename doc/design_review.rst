@@ -156,32 +156,32 @@ were seen to fail on A0 and on four broken copies of the patch. No timing, equiv
      - medium
      - The ECO maps each cone onto nets found in the routed A0 netlist, with the ``dp_idle`` flip-flop's D net standing
        for ``drained`` (same results in every reviewed case), and rebuilds a term that is missing.
-     - equivalence of the A1 netlist with the patched RTL in the A1 sign-off run
+     - equivalence of the A1 netlist with the patched RTL in the A1 sign-off run, not run yet
    * - A2
      - A cluster holds one NOR2, so the planned four NOR2 of change 1 would spread over four clusters next to the issue
        loop, and clusters have no tie cell.
      - medium
      - AO22 and AOI22 with paired inputs stand in for OR2, NOR2 and NAND2 (mappings proven by SAT): change 1 takes 6
        gates in 2 clusters, change 2 about 14 gates and 2 flip-flops.
-     - gate count per change in the A1 ECO record
+     - gate count per change in the A1 ECO record, not landed yet
    * - A3
      - Change 1 adds a gate level to the issue loop, the set path starts at ``out_ready``, and the two new flip-flops
        on ungated leaves feed flip-flops that may sit behind clock gates (hold).
      - medium
      - Left to the ECO's timing.
-     - setup at SS and hold at FF in the A1 sign-off run
+     - setup at SS and hold at FF in the A1 sign-off run, not run yet
    * - A4
      - The used spare flip-flops stay in their chains and take D with ``scan_en`` low; A0 scan patterns will miscompare
        on A1.
      - low
      - Patterns are regenerated for A1.
-     - scan flush of every chain on the A1 database
+     - scan flush of every chain on the A1 database, not run yet
    * - A5
      - Reset and X: the flag and the window have no reset pin; after core reset the flag is 0 and the window 1, and a
        core reset mid-run clears a set flag.
      - OK
      - None needed.
-     - ``core_reset``, ``both_resets``, ``apb_reset`` of the A1 bench; the four-state run on A1
+     - ``core_reset``, ``both_resets``, ``apb_reset`` of the A1 bench (run function-a1); the four-state run on A1, not run yet
    * - A6
      - Read path: bit 2 of the core's read data was always 0 for INT_STATUS in A0 and already crossed to the APB side;
        a set in the cycle of a write-1-to-clear wins; ``irq`` ignores the bit.
