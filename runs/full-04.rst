@@ -82,6 +82,20 @@ the port buffer and the trunk, 54.8 ps; the centre buffer and the spine to tap 7
 the clock gate, 148.0 ps; the gate, 34.5 ps (323.0 ps in all). The taps' roots see the clock between 121.5 and 140.5 ps.
 The latest sink of all is an ungated one in tap 7 at 330.9 ps, behind its stand-in buffer.
 
+Estimates against extraction
+----------------------------
+
+On route-03's databases the global-route estimate read 41.6 ps better than the extraction after detailed routing on
+the 50 worst endpoints (19.6 to 71.9 ps). The gap lies in the data paths into the staging (``beat_data``, the staging's
+clock-gate enables), whose nets carry 13.5% more wire capacitance in extraction (0.199 fF/um against 0.173), from
+coupling in the dense array; routed length was 0.90 of the global-route length and via resistance matched. A uniform
+capacitance scale fixed the worst paths but sent repair after about 1,100 endpoints that pass after routing, so it was
+not adopted. In a repair round the nets whose cells repair only resized lose their extraction and are estimated again
+on placement, and the router's result then read 1.28 times the estimate's capacitance and 1.19 times its resistance:
+the round's estimate was 34 ps optimistic on its worst paths. The scale in ``flow/eco.tcl`` comes from that, and round 1 of full-04
+then read +10.1 ps on its estimate and +0.3 ps on extraction. Reaching detailed routing with a margin was tried only on
+the trial branch below, where it did not converge, so full-04 entered detailed routing at -4.4 ps.
+
 Clock, own check on the final extraction
 ----------------------------------------
 
