@@ -271,5 +271,6 @@ clean:
 
 include model/model.mk
 include eco/a1.mk
+include eco/a1_flow.mk
 include checks.mk
 include tests/checks.mk
