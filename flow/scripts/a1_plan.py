@@ -270,40 +270,72 @@ def any_credit(values, ones):
     return ~all_zero(count_names)(values, ones)
 
 
-available = root("|credit_count", matches("|credit_count", count_names, any_credit))
-source = logic.driver(available)
-inputs = logic.inputs(source)
-upper_pin = next((pin for pin, net in inputs.items() if net is not None
-                  and computes(net, count_names[5:], all_zero(count_names[5:]))), None)
-lower_pin = next((pin for pin, net in inputs.items() if net is not None
-                  and computes(net, count_names[:5], all_zero(count_names[:5]))), None)
-if len(inputs) != 2 or upper_pin is None or lower_pin is None:
-    fail(f"{source.getInst().getName()}, the driver of |credit_count, is not a NAND2 of credit_count[5] == 0 "
-         "and credit_count[4:0] == 0")
-change = Change("change 1: the first gather of a tile waits for four free credits")
-change.near([source.getInst()])
-change.found("|credit_count (credit_available)", available)
-change.found("credit_count[4:0] == 0", inputs[lower_pin])
-
-# A register is read from the copy of its output (QN or a buffer after it) whose wire already runs
-# nearest, since a far flip-flop's QN would otherwise drive the whole way itself
-count_n = [nearest(logic.copies(net), change.point) for net in count_qn]
-first_n = nearest(logic.copies(first_qn), change.point)
-any_10 = change.gate("nand2", "a1_credit_any_10", count_n[1], count_n[0])
-any_54 = change.gate("nand2", "a1_credit_any_54", count_n[5], count_n[4])
-none_32 = change.gate("ao22", "a1_credit_none_32", count_n[3], count_n[2], count_n[3], count_n[2])
-none_54_10 = change.gate("aoi22", "a1_credit_none_54_10", first_n, any_10, any_54, any_54)
-change.connect(source.getInst(), lower_pin, none_32)
-change.connect(source.getInst(), upper_pin, none_54_10)
-
-
 def four_credit_rule(values, ones):
     upper = ~all_zero(count_names[2:])(values, ones)
     first_value = ~values[first_qn.getName()]
     return (first_value & upper) | (~first_value & any_credit(values, ones))
 
 
-change.check("credit_available", available, count_qn + [first_qn], four_credit_rule)
+change = Change("change 1: the first gather of a tile waits for four free credits")
+any_nets = [net for net in logic.fanout([net_named(leaf) for leaf in count_names], 5)
+            if computes(net, count_names, any_credit)]
+if any_nets:
+    available = root("|credit_count", any_nets)
+    source = logic.driver(available)
+    inputs = logic.inputs(source)
+    upper_pin = next((pin for pin, net in inputs.items() if net is not None
+                      and computes(net, count_names[5:], all_zero(count_names[5:]))), None)
+    lower_pin = next((pin for pin, net in inputs.items() if net is not None
+                      and computes(net, count_names[:5], all_zero(count_names[:5]))), None)
+    if len(inputs) != 2 or upper_pin is None or lower_pin is None:
+        fail(f"{source.getInst().getName()}, the driver of |credit_count, is not a NAND2 of credit_count[5] == 0 "
+             "and credit_count[4:0] == 0")
+    change.near([source.getInst()])
+    change.found("|credit_count (credit_available)", available)
+    change.found("credit_count[4:0] == 0", inputs[lower_pin])
+
+    # A register is read from the copy of its output (QN or a buffer after it) whose wire already runs
+    # nearest, since a far flip-flop's QN would otherwise drive the whole way itself
+    count_n = [nearest(logic.copies(net), change.point) for net in count_qn]
+    first_n = nearest(logic.copies(first_qn), change.point)
+    any_10 = change.gate("nand2", "a1_credit_any_10", count_n[1], count_n[0])
+    any_54 = change.gate("nand2", "a1_credit_any_54", count_n[5], count_n[4])
+    none_32 = change.gate("ao22", "a1_credit_none_32", count_n[3], count_n[2], count_n[3], count_n[2])
+    none_54_10 = change.gate("aoi22", "a1_credit_none_54_10", first_n, any_10, any_54, any_54)
+    change.connect(source.getInst(), lower_pin, none_32)
+    change.connect(source.getInst(), upper_pin, none_54_10)
+
+
+    change.check("credit_available", available, count_qn + [first_qn], four_credit_rule)
+else:
+    # Some syntheses keep only credit_count == 0, as an AND2 of two three-bit zero tests whose pair also
+    # sits inside other gates of the issue decision. The new zero test, first ? credit_count[5:2] == 0 :
+    # credit_count == 0, takes every load of the old one and every gate input pair that rebuilds it.
+    zero = root("credit_count == 0", matches("credit_count == 0", count_names, all_zero(count_names)))
+    source = logic.driver(zero)
+    halves = [net for net in logic.inputs(source).values() if net is not None]
+    change.near([source.getInst()])
+    change.found("credit_count == 0", zero)
+    count_n = [nearest(logic.copies(net), change.point) for net in count_qn]
+    first_n = nearest(logic.copies(first_qn), change.point)
+    some_54 = change.gate("nand2", "a1_credit_some_54", count_n[5], count_n[4])
+    some_32 = change.gate("nand2", "a1_credit_some_32", count_n[3], count_n[2])
+    none_52 = change.gate("nor2", "a1_credit_none_52", some_54, some_32)
+    first = change.gate("inv", "a1_credit_first", first_n)
+    zero_new = change.gate("ao22", "a1_credit_none", first, none_52, first_n, zero)
+    new_cells = {inst.getName() for inst in change.cells}
+    for iterm in list(zero.getITerms()):
+        if iterm.isInputSignal() and iterm.getInst().getName() not in new_cells:
+            change.connect(iterm.getInst(), iterm.getMTerm().getName(), zero_new)
+    for inst in block.getInsts():
+        pins = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal()}
+        for first_pin, second_pin in (("A1", "A2"), ("B1", "B2")):
+            pair = {pins.get(first_pin), pins.get(second_pin)}
+            if len(halves) == 2 and pair == set(halves):
+                change.connect(inst, first_pin, zero_new)
+                change.connect(inst, second_pin, zero_new)
+    change.check("credit_count == 0 for issue", zero_new, count_qn + [first_qn],
+                 lambda values, ones: ~four_credit_rule(values, ones))
 gates = {"change 1": change.record()}
 
 # Change 2, sticky underrun status bit
