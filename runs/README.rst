@@ -113,6 +113,15 @@ Runs
      - 0
      - 0
      - 7,827
+   * - a1-01
+     - see its record
+     - A1 on the full-04 database, sign-off run, FAIL (slack, electrical, frozen; workload stalls)
+     - -158.5
+     - -33,016
+     - +5.6
+     - 0
+     - 0 (router)
+     - 7,827
    * - trial-16
      - not landed
      - global route only: a select copy per segment and a 30 ps margin, not carried on

@@ -63,10 +63,14 @@ Open:
   pass with little margin.
 - One mutant survives in control logic (`runs/function-01.rst`); it is implied by the term beside it, so no test can
   reach it.
-- The metal-only respin A1: specification, RTL and testbench patches, models and the function checks are done
-  (`runs/function-a1.rst`). The ECO on the routed A0 database, its sign-off configuration's layout part, the spares
-  record and the A1 views are not landed.
-- Release 1.0 is not declared.
+- The metal-only respin A1 (`runs/a1-01.rst`). Specification, RTL and testbench patches, models and the function
+  checks pass (`runs/function-a1.rst`). `make a1` builds A1 on the full-04 database with 5 spare cells for the
+  four-credit rule and 16 for the underrun bit, no cell added, moved or resized, and `make a1-signoff` runs the
+  sign-off command on `signoff/pge_a1.toml` and the own checks. A1 is not signed off: setup misses by 158.5 ps at SS
+  (the gather's first flag now passes two spare gates into the issue decision), 15 pins of spare-cell nets miss the
+  slew limit, and the frozen check counts the 50 new M1-M2 vias on the touched pins as M1 changes. These three stand
+  in `signoff/pending`. The spares record is `runs/spares-a1.txt` (written by `tests/spares_record.py`).
+- Release 1.0 is not declared, since neither revision is signed off.
 
 ## Building and testing
 
