@@ -69,7 +69,8 @@ Open:
   sign-off command on `signoff/pge_a1.toml` and the own checks. A1 is not signed off: setup misses by 158.5 ps at SS
   (the gather's first flag now passes two spare gates into the issue decision), 15 pins of spare-cell nets miss the
   slew limit, and the frozen check counts the 50 new M1-M2 vias on the touched pins as M1 changes. These three stand
-  in `signoff/pending`. The spares record is `runs/spares-a1.txt` (written by `tests/spares_record.py`).
+  in `signoff/pending`. Worse, the workload stalls on the A1 netlist with no burst issued, so the mapping of the
+  four-credit rule onto the full-04 netlist is wrong. The spares record (`tests/spares_record.py`) has not run on it.
 - Release 1.0 is not declared, since neither revision is signed off.
 
 ## Building and testing
