@@ -160,3 +160,7 @@ Not run here
 
 A trial branch with a select copy for each of the 16 segments and a 30 ps setup margin at global route read -97.4 ps
 after its three global-route rounds (-129.3, -159.7, -66.5), against -4.4 ps here, and was not carried on.
+
+A second branch, with one registered select in place of the four copies (so that the RTL matches what synthesis
+builds), read -82.3 ps at the end of global route (rounds -80.0, -121.5, -113.6) and was stopped in detailed routing to
+free the machine for A1. Neither branch is on main.
