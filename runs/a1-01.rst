@@ -75,5 +75,12 @@ so change 1 as mapped on the full-04 netlist is wrong. The planner checked the n
 all 128 input patterns, but not the gates that it then fed: one of the loads it moved (the two loads of
 ``credit_count == 0`` and the AND pair of an AOI211) must serve something other than the issue decision, or take the
 test in the other polarity. The bench itself passes, since it runs on the patched RTL. Equivalence with the synthesized
-A1 RTL, gate-level simulation, the RTL check, mutants, power and IR drop had not reported. The spares record and the
+A1 RTL then failed as well, which confirms it::
+
+    FAIL  equiv  fail registers: 31 of 8984 registers' next states differ from the synthesised netlist:
+                 u_datapath.u_fill.credit_count[1]_reg, u_datapath.u_fill.credit_count[2]_reg,
+                 u_datapath.u_fill.skid_beat[0][0]_reg, ...
+
+The credit count's own update reads the same zero test, so the test may only be changed where it feeds the issue
+decision. Gate-level simulation, the RTL check, mutants, power and IR drop had not reported. The spares record and the
 own checks on A1 run after the command in the same target and had not run either.
