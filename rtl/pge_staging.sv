@@ -18,30 +18,22 @@ module pge_staging (
   output logic [255:0] column
 );
 
-  logic [15:0] normal_select [4];
-  logic [15:0] transposed_select [4];
+  logic [15:0] normal_select;
+  logic [15:0] transposed_select;
   logic [15:0] block_q [16][16];
 
   // Read select
   // The beat's one-hot select is registered as the beat before it leaves, so the column mux starts from a flip-flop
-  // instead of the drain counter's decode. The select crosses the whole array, so it is kept as four copies, one
-  // for each quarter of the segments, and keep stops synthesis from merging them (setup miss of run full-03).
-  for (genvar q = 0; q < 4; q++) begin : g_select
-    (* keep *) logic [15:0] normal_q;
-    (* keep *) logic [15:0] transposed_q;
-
-    always_ff @(posedge clk) begin
-      if (read_start) begin
-        normal_q <= {15'd0, !read_start_transpose};
-        transposed_q <= {15'd0, read_start_transpose};
-      end else if (read_step) begin
-        normal_q <= {normal_q[14:0], 1'b0};
-        transposed_q <= {transposed_q[14:0], 1'b0};
-      end
+  // instead of the drain counter's decode (setup miss of run full-03). Four copies of it were merged into one by
+  // synthesis in full-04, and the unreset copies then kept the RTL check from pairing the registers, so there is one.
+  always_ff @(posedge clk) begin
+    if (read_start) begin
+      normal_select <= {15'd0, !read_start_transpose};
+      transposed_select <= {15'd0, read_start_transpose};
+    end else if (read_step) begin
+      normal_select <= {normal_select[14:0], 1'b0};
+      transposed_select <= {transposed_select[14:0], 1'b0};
     end
-
-    assign normal_select[q] = normal_q;
-    assign transposed_select[q] = transposed_q;
   end
 
   // Blocks
@@ -81,8 +73,7 @@ module pge_staging (
     always_comb begin
       segment = 16'd0;
       for (int x = 0; x < 16; x++) begin
-        segment = segment | (block_q[r][x] & {16{normal_select[r/4][x]}})
-                          | (block_q[x][r] & {16{transposed_select[r/4][x]}});
+        segment = segment | (block_q[r][x] & {16{normal_select[x]}}) | (block_q[x][r] & {16{transposed_select[x]}});
       end
     end
 
