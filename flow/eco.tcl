@@ -25,8 +25,7 @@ set block [ord::get_db_block]
 # Those nets come back from the router where they were, but the placement estimate has no vias and
 # takes average wire values: on the nets that the first round of route-03 touched, extraction read
 # 1.28 times the estimate's capacitance and 1.19 times its resistance, and the round's estimate was
-# 34 ps optimistic on its worst paths. The signal wire estimate is scaled to that for this session.
-set_wire_rc -signal -resistance 3.85e-02 -capacitance 2.22e-01
+# 34 ps optimistic on its worst paths. flow/setup.tcl scales the signal wire estimate to that.
 estimate_parasitics -placement
 read_spef $out/$input.spef
 

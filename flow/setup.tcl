@@ -62,6 +62,13 @@ proc read_design {file} {
   source $platform/setRC.tcl
   set_wire_rc -clock -layer M6
 
+  # Signal wires by the placement estimate are scaled to what extraction read on the same nets: on
+  # the nets that the first repair round of route-03 touched, 1.28 times the estimate's capacitance
+  # and 1.19 times its resistance (the estimate has no vias and takes mean layer values). Placement,
+  # tree and repair rounds all plan on this, so that global route does not start 80 to 110 ps behind
+  # the tree stage's figure, as in full-04 and the single-select run.
+  set_wire_rc -signal -resistance 3.85e-02 -capacitance 2.22e-01
+
   # Supply layers, which the platform leaves without resistance
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
