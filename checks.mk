@@ -31,8 +31,9 @@ ci: ci-function ci-flow ci-early ci-own
 	@echo "ci: 4 passed, 0 failed"
 
 # Sign-off: the whole command on the final layout, then the own checks on the same database and
-# its extracted parasitics. The command's verdict stands first, so an open item does not stop the
-# own checks, and make fails if either fails.
+# its extracted parasitics, A0's hand-off views, then A1 (the ECO on A0's routed database, its views,
+# its sign-off and own checks). The command's verdict stands first, so an open item does not stop
+# the rest, and make fails if any part fails.
 .PHONY: signoff
 # RECORD=--record writes the run's figures to runs/signoff.csv, against which later runs are held.
 RECORD ?=
@@ -43,4 +44,7 @@ signoff: $(OUT)/6_final.odb
 	$(MAKE) -k check-own DB=6_final SPEF=build/signoff/pge/parasitics/{kit_corner}.spef || { echo "make signoff: an own check failed"; status=1; }; \
 	$(MAKE) check-own-faults DB=6_final || { echo "make signoff: a planted fault was not caught"; status=1; }; \
 	$(MAKE) check-four-state || { echo "make signoff: four-state check failed"; status=1; }; \
+	$(MAKE) views || { echo "make signoff: A0's views were not written"; status=1; }; \
+	$(MAKE) a1 || { echo "make signoff: the A1 ECO did not build"; status=1; }; \
+	$(MAKE) a1-signoff RECORD=$(RECORD) || { echo "make signoff: A1 did not pass"; status=1; }; \
 	exit $$status

@@ -359,8 +359,11 @@ all of the following hold:
 
 So the bit stays clear after a start from idle with the sink always ready, while ``out_ready`` is low, after a run's last
 beat and while the engine is idle. It is set by a gap of a single cycle in the middle of a run with the sink ready, and
-when tile ``k + 1`` (``k`` at least 1) completes 10 cycles late, so that the output waits for it. Like the other bits it
-resets to 0 with the core reset and is cleared by writing 1 to it, and a set in the same cycle as the write wins.
+when tile ``k + 1`` (``k`` at least 1) completes 10 cycles late, so that the output waits for it. The bit reads set from
+the second ``clk`` cycle after such a cycle: the condition is registered beside the output register, since ``out_ready``
+arrives late in the cycle, and the sticky bit takes the registered term. Like the other bits it resets to 0 with the core
+reset and is cleared by writing 1 to it, and a set wins over a clear: a gap in the cycle of the clearing write, or in the
+cycle before it, leaves the bit set.
 ``INT_ENABLE`` bit 2 stays reserved, so ``UNDERRUN`` never raises ``irq``.
 
 A write must have all four strobes set. A write with any strobe clear, an access to an address not in the table, and a write

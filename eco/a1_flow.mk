@@ -84,7 +84,7 @@ a1-spares: $(A1_BUILD)/6_final.odb
 
 # Planted faults: the spares record must refuse a copy of A1 with a used spare moved by one site,
 # and one with a used spare flip-flop behind a clock gate; the comparison of the a1-eco stage must
-# refuse the moved one too
+# refuse the moved one too; the planner's cone check must refuse change 1 with one pin left unmoved
 a1-faults: private CHECKS := $(A1_BUILD)/checks
 a1-faults: $(A1_BUILD)/6_final.odb
 	@mkdir -p $(CHECKS)/faults
@@ -95,6 +95,9 @@ a1-faults: $(A1_BUILD)/6_final.odb
 	$(call expect_failure,a1_moved_spare_compare,the same database against A0 in the a1-eco comparison,\
 	  $(CHECK_PYROAD) flow/scripts/a1_compare.py --before $(A1_BASE)/6_final.odb --after $(CHECKS)/faults/a1_moved_spare.odb \
 	    --report $(CHECKS)/faults/a1_moved_spare_compare.rpt,^FAIL 1 cells moved or resized)
+	$(call expect_failure,a1_plan_pin_left,a four-credit change with one pin of the decision left on its A0 net,\
+	  $(PYROAD) flow/scripts/a1_plan.py --input $(A1_BASE)/6_final.odb --platform $(PLATFORM_DIR) --fault pin-left \
+	    --plan $(CHECKS)/faults/a1_pin_left.tsv --report $(CHECKS)/faults/a1_pin_left.txt,^a1_plan: change 1 differs)
 	$(CHECK_PYROAD) tests/cases/a1_spare_faults.py --input $< --fault gated --output $(CHECKS)/faults/a1_gated_spare.odb
 	$(call expect_failure,a1_gated_spare,a used spare flip-flop behind a clock gate,\
 	  $(CHECK_PYROAD) tests/spares_record.py --a0 $(A1_BASE)/6_final.odb --a1 $(CHECKS)/faults/a1_gated_spare.odb,\

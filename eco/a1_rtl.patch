@@ -73,7 +73,7 @@ index c22ae2c..7e4508b 100644
 +
  endmodule
 diff --git a/rtl/pge_datapath.sv b/rtl/pge_datapath.sv
-index 47d1f17..0bc4b76 100644
+index 47d1f17..e2e080c 100644
 --- a/rtl/pge_datapath.sv
 +++ b/rtl/pge_datapath.sv
 @@ -38,7 +38,8 @@ module pge_datapath (
@@ -104,13 +104,19 @@ index 47d1f17..0bc4b76 100644
    );
  
    pge_mask u_mask (
-@@ -232,4 +235,8 @@ module pge_datapath (
+@@ -232,4 +235,14 @@ module pge_datapath (
      end
    end
  
 +  // Output underrun: the sink is ready and no beat is offered (out_ready, out_valid) while a run still holds
-+  // beats or gathers (drained low), outside the start-up window of the transpose (startup_window)
-+  assign underrun = out_ready && !out_valid && !drained && !startup_window;
++  // beats or gathers (drained low), outside the start-up window of the transpose (startup_window). out_ready
++  // arrives late in the cycle from the east pins, so the term is registered here, beside the output register,
++  // and the sticky flag in the bridge takes it one cycle later. The register has no reset: in reset the datapath
++  // is idle and the window open, so it holds 0 from the second reset cycle on, and the flag is held clear by the
++  // reset itself.
++  always_ff @(posedge clk) begin
++    underrun <= out_ready && !out_valid && !drained && !startup_window;
++  end
 +
  endmodule
 diff --git a/rtl/pge_fill.sv b/rtl/pge_fill.sv

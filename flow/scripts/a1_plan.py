@@ -1,6 +1,7 @@
 """The A1 changes mapped onto spare cells of the A0 routed database, written as connections for flow/a1_eco.tcl."""
 
 import argparse
+import itertools
 import math
 import re
 import sys
@@ -15,6 +16,8 @@ parser.add_argument("--flavours", default="RVT LVT SLVT")
 parser.add_argument("--plan", required=True)
 parser.add_argument("--report", required=True)
 parser.add_argument("--max-gates", type=int, default=29, help="most spare cells for one change")
+parser.add_argument("--fault", choices=["none", "pin-left"], default="none",
+                    help="planted fault for the planner's own check: pin-left leaves the last pin of change 1 unmoved")
 args = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -89,16 +92,6 @@ def matches(title, leaves, expected, depth=5):
     return found
 
 
-def root(title, nets):
-    """The one net of a set that no other net of the set drives through a buffer."""
-    names = {net.getName() for net in nets}
-    roots = [net for net in nets if not any(pin is not None and pin.getName() in names
-                                            for pin in logic.inputs(logic.driver(net)).values())]
-    if len(roots) != 1:
-        fail(f"{len(roots)} independent nets compute {title}, expected one: {sorted(names)}")
-    return roots[0]
-
-
 def nearest(nets, point):
     """The copy of a value whose pins lie nearest to a point, so that its wire grows the least. A port's own
     net is taken last, since its load is part of the port's budget."""
@@ -127,6 +120,25 @@ class Spares:
             if tied and open_output:
                 self.free.setdefault(match.group(2), []).append(inst)
 
+    def path(self, kind, start, end, count):
+        """count free spares of a kind that lead from start to end with the shortest longest hop, and that hop."""
+        nodes = list(self.free.get(kind, []))
+        if len(nodes) < count:
+            return None, math.inf
+        points = [centre(inst) for inst in nodes]
+        # best[i] = (longest hop so far, chain) ending at node i after the current number of steps
+        best = [(math.dist(start, point), [index]) for index, point in enumerate(points)]
+        for _ in range(count - 1):
+            following = []
+            for index, point in enumerate(points):
+                options = [(max(hop, math.dist(points[chain[-1]], point)), chain + [index])
+                           for hop, chain in best if index not in chain]
+                following.append(min(options, key=lambda option: option[0]) if options else (math.inf, []))
+            best = following
+        hop, chain = min(((max(hop, math.dist(points[chain[-1]], end)), chain) for hop, chain in best if chain),
+                         key=lambda option: option[0])
+        return [nodes[index] for index in chain], hop
+
     def take(self, kind, point, accept=lambda inst: True):
         candidates = [inst for inst in self.free.get(kind, []) if accept(inst)]
         if not candidates:
@@ -137,6 +149,8 @@ class Spares:
 
 
 spares = Spares()
+# Longest wire that a spare gate or an existing driver is given to drive on its own, about twice the spare pitch
+RELAY_UM = 40
 plan = []
 records = []
 inputs_by_kind = {"nand2": ("A", "B"), "nor2": ("A", "B"), "inv": ("A",), "ao22": ("A1", "A2", "B1", "B2"),
@@ -184,14 +198,47 @@ class Change:
                           f"{' and others' if len(insts) > 4 else ''} ({self.point[0] / dbu:.1f}, {self.point[1] / dbu:.1f} um)")
 
     def gate(self, kind, output, *inputs):
+        """A spare gate near the change's point. An input given as None stays on the cluster's tie-low net."""
         inst = spares.take(kind, self.point)
         pins = inputs_by_kind[kind]
         if len(inputs) != len(pins):
             fail(f"{kind} takes {len(pins)} inputs")
-        run([("net", output)] + [("connect", inst.getName(), pin, net.getName()) for pin, net in zip(pins, inputs)]
+        run([("net", output)] + [("connect", inst.getName(), pin, net.getName())
+                                 for pin, net in zip(pins, inputs) if net is not None]
             + [("connect", inst.getName(), "Y", output)])
         self.cell(inst, output)
         return net_named(output)
+
+    def reach(self, net, title):
+        """A net carried to the change's point. Where its driver stands further than RELAY_UM away, free spare
+        inverters, two or four, share the way, so that no x1 spare and no existing driver takes the whole wire.
+        The inverters are the ones whose longest hop is the shortest."""
+        source = logic.driver(net)
+        if source is None:
+            return net
+        start = centre(source.getInst())
+        distance = math.dist(start, self.point) / dbu
+        if distance <= RELAY_UM:
+            return net
+        chain, longest = None, math.inf
+        for count in (2, 4):
+            found, hop = spares.path("inv", start, self.point, count)
+            if found is not None and hop < longest:
+                chain, longest = found, hop
+            if longest <= RELAY_UM * dbu:
+                break
+        if chain is None:
+            fail(f"no free spare inverters to carry {title}")
+        for step, inst in enumerate(chain):
+            spares.free["inv"].remove(inst)
+            output = f"{title}_relay_{step}"
+            run([("net", output), ("connect", inst.getName(), "A", net.getName()),
+                 ("connect", inst.getName(), "Y", output)])
+            self.cell(inst, output)
+            net = net_named(output)
+        self.lines.append(f"  relay              {title}: {len(chain)} inverters over {distance:.0f} um, "
+                          f"longest hop {longest / dbu:.0f} um")
+        return net
 
     def flop(self):
         """A spare scan flip-flop on an ungated clk leaf. QN keeps its scan chain net, which the change reads."""
@@ -243,99 +290,246 @@ class Change:
 
 
 # Change 1, four-credit rule
-# credit_available = queue_head.first ? |credit_count[5:2] : |credit_count, on the registered free-credit
-# count. A0 computes it as a NAND2 of credit_count[5] == 0 and credit_count[4:0] == 0, which are found by
-# their function, in a loop with some 35 ps to spare. The NAND2 keeps its loads and gets new inputs
-# instead: credit_count[3:2] == 0 on one, and on the other credit_count[5:4] == 0 and (first or
-# credit_count[1:0] == 0). first arrives last, from a register far west, so it meets one gate. The
-# nearest cluster has one NAND2, so the pair with credit_count[5], which has the most slack in A0, takes
-# the NAND2 of the next cluster.
+# In the RTL the issue decision is
+#   issue = queue_head_valid && credit_available && ar_space && (!first || group_free)
+# and A1 asks for issue && (!first || |credit_count[5:2]). Two of its terms are read nowhere else in the RTL:
+# group_free (alloc_state == IDLE or FULL) and ar_space (a register whose own next state reads it through
+# issue). A1's decision is A0's with either term replaced:
+#   (a) group_free by group_free && |credit_count[5:2], since (!first || g) && (!first || s) == !first || (g && s);
+#   (b) ar_space by ar_space && (!first || |credit_count[5:2]).
+# Every next-state function of the A0 netlist becomes its A1 function once every functional load of such a
+# term reads the new one, whatever shape synthesis gave the rest of the decision. (a) leaves the gather's first
+# flag, the latest input of the decision, as it is (a1-01 put it in series with the credit test and missed
+# setup by 158 ps); synthesis folds group_free into the gates that read first, so the count test goes into
+# their group inputs. (b) is the fallback, since ar_space is always a register of its own. Whichever is taken
+# is checked against (b) on the whole cone that ar_space reaches (flip-flop and clock-gate inputs, SRAM pins
+# and ports), on random patterns of every leaf, before the pins are moved and again after.
 fill = "u_datapath.u_fill"
 count_qn = [inverted(f"{fill}.credit_count[{bit}]") for bit in range(6)]
 # queue_head is {addr[39:7], row[5:0], first, mask[1:0], last}, so first is bit 3
 first_qn = inverted(f"{fill}.queue_head[3]")
+space_qn = inverted(f"{fill}.ar_space")
+
+
+def any_scan(net):
+    """True when a scan input hangs on the net, directly or behind buffers."""
+    for iterm in logic.loads(net):
+        if iterm.getMTerm().getName() == "SI":
+            return True
+        inst = iterm.getInst()
+        if inst.getMaster().getName().startswith(("BUF", "HB")):
+            out = next(pin.getNet() for pin in inst.getITerms() if pin.isOutputSignal())
+            if out is not None and any_scan(out):
+                return True
+    return False
+
+
+def functional_loads(net):
+    """Input pins that the net feeds in functional mode: scan inputs are left out, and a buffer stands for its
+    loads when none of them is on the scan path, otherwise its own loads are sorted the same way."""
+    found = []
+    for iterm in logic.loads(net):
+        inst = iterm.getInst()
+        if iterm.getMTerm().getName() == "SI":
+            continue
+        if inst.getMaster().getName().startswith(("BUF", "HB")):
+            out = next(pin.getNet() for pin in inst.getITerms() if pin.isOutputSignal())
+            below = functional_loads(out) if out is not None else []
+            if out is not None and len(below) == len(logic.loads(out)) and not any_scan(out):
+                found.append(iterm)
+            else:
+                found.extend(below)
+            continue
+        found.append(iterm)
+    return found
+
+
+def cone_ends(nets):
+    """Nets that reach state or the outside from these nets through logic: inputs of flip-flops (scan inputs
+    aside), clock gates and SRAMs, and output ports."""
+    ends, seen, frontier = {}, set(), list(nets)
+    while frontier:
+        net = frontier.pop()
+        if net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        if any(bterm.getIoType() == "OUTPUT" for bterm in net.getBTerms()):
+            ends[net.getName()] = net
+        for iterm in logic.loads(net):
+            inst = iterm.getInst()
+            if inst.getMaster().getName() in logic.functions:
+                out = next((pin.getNet() for pin in inst.getITerms() if pin.isOutputSignal()), None)
+                if out is not None:
+                    frontier.append(out)
+            elif iterm.getMTerm().getName() not in ("SI", "SE"):
+                ends[net.getName()] = net
+    return list(ends.values())
+
+
+def cone_values(ends, values, ones):
+    memo = {}
+    return {net.getName(): logic.value(net, values, ones, memo) for net in ends}
+
+
 count_names = [net.getName() for net in count_qn]
+upper = (5, 4, 3, 2)
 
 
-def all_zero(names):
-    def function(values, ones):
-        result = ones
-        for name in names:
-            result &= values[name]
-        return result
-    return function
+def none_upper(values, ones):
+    result = ones
+    for bit in upper:
+        result &= values[count_names[bit]]
+    return result
 
 
-def any_credit(values, ones):
-    return ~all_zero(count_names)(values, ones)
+# The reference: A0 with every functional load of ar_space on ar_space && (!first || |credit_count[5:2]), on
+# random patterns of every leaf of the cone
+ends = cone_ends([space_qn])
+leaf_names = set()
+for net in ends:
+    leaf_names |= logic.support(net, limit=1 << 20)
+leaf_names |= {net.getName() for net in count_qn + [first_qn, space_qn]}
+reference_leaves, ones = patterns(sorted(leaf_names), count=4096, seed=8)
+substituted = dict(reference_leaves)
+substituted[space_qn.getName()] = reference_leaves[space_qn.getName()] | (~reference_leaves[first_qn.getName()]
+                                                                          & none_upper(reference_leaves, ones))
+reference = cone_values(ends, substituted, ones)
+
+# Where the first flag enters the decision. A gate that reads it (through buffers or inverters) and gives first_n || H (or its
+# complement), with H free of first, carries group_free in H. H && |credit_count[5:2] is formed by ANDing the
+# count test into some of the gate's other inputs, which come from the group registers and not from first.
+first_nets = [first_qn] + [net for net in logic.fanout([first_qn], 3)
+                            if logic.support(net, limit=2) == {first_qn.getName()}]
+first_names = {net.getName() for net in first_nets}
+some_upper = ~none_upper(reference_leaves, ones) & ones
 
 
-def four_credit_rule(values, ones):
-    upper = ~all_zero(count_names[2:])(values, ones)
-    first_value = ~values[first_qn.getName()]
-    return (first_value & upper) | (~first_value & any_credit(values, ones))
+def evaluate(inst, pin_values):
+    output = next(pin for pin in inst.getITerms() if pin.isOutputSignal())
+    function = logic.functions[inst.getMaster().getName()][output.getMTerm().getName()]
+    return eval(function, {}, {"pins": pin_values, "ones": ones}) & ones
+
+
+def first_gate_options():
+    """(gate, output net, {pin: mode}) for each gate that reads first and whose output becomes
+    first_n || (H && |credit_count[5:2]) when the count test is put into the named pins; mode "and" is
+    pin && |credit_count[5:2], "or" is pin || credit_count[5:2] == 0."""
+    options, seen = [], set()
+    for copy in first_nets:
+        for iterm in logic.loads(copy):
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            output = next((pin.getNet() for pin in inst.getITerms() if pin.isOutputSignal()), None)
+            if master not in logic.functions or output is None or output.getName() in first_names or inst.getName() in seen:
+                continue
+            seen.add(inst.getName())
+            pins = {pin: net for pin, net in logic.inputs(iterm).items() if net is not None}
+            memo = {}
+            values = {pin: logic.value(net, reference_leaves, ones, memo) for pin, net in pins.items()}
+            others = [pin for pin, net in pins.items() if net.getName() not in first_names
+                      and not (logic.support(net, limit=1 << 20) & {first_qn.getName()})]
+            first_pins = [pin for pin in pins if pin not in others]
+            if not others or not first_pins:
+                continue
+
+            def with_first(level):
+                forced = dict(reference_leaves)
+                forced[first_qn.getName()] = level
+                forced_memo = {}
+                return evaluate(inst, {pin: logic.value(net, forced, ones, forced_memo) for pin, net in pins.items()})
+            high, low = with_first(ones), with_first(0)
+            if high == ones:
+                target = (reference_leaves[first_qn.getName()] | (low & some_upper)) & ones
+            elif high == 0:
+                target = ~(reference_leaves[first_qn.getName()] | (~low & some_upper)) & ones
+            else:
+                continue
+            found = None
+            for size in range(1, len(others) + 1):
+                for chosen_pins in itertools.combinations(others, size):
+                    for modes in itertools.product(("and", "or"), repeat=size):
+                        trial = dict(values)
+                        for pin, mode in zip(chosen_pins, modes):
+                            trial[pin] = (trial[pin] & some_upper) if mode == "and" else (trial[pin] | (~some_upper & ones))
+                        if evaluate(inst, trial) == target:
+                            found = dict(zip(chosen_pins, modes))
+                            break
+                    if found:
+                        break
+                if found:
+                    break
+            if found:
+                options.append((inst, output, found, target))
+    return options
 
 
 change = Change("change 1: the first gather of a tile waits for four free credits")
-any_nets = [net for net in logic.fanout([net_named(leaf) for leaf in count_names], 5)
-            if computes(net, count_names, any_credit)]
-if any_nets:
-    available = root("|credit_count", any_nets)
-    source = logic.driver(available)
-    inputs = logic.inputs(source)
-    upper_pin = next((pin for pin, net in inputs.items() if net is not None
-                      and computes(net, count_names[5:], all_zero(count_names[5:]))), None)
-    lower_pin = next((pin for pin, net in inputs.items() if net is not None
-                      and computes(net, count_names[:5], all_zero(count_names[:5]))), None)
-    if len(inputs) != 2 or upper_pin is None or lower_pin is None:
-        fail(f"{source.getInst().getName()}, the driver of |credit_count, is not a NAND2 of credit_count[5] == 0 "
-             "and credit_count[4:0] == 0")
-    change.near([source.getInst()])
-    change.found("|credit_count (credit_available)", available)
-    change.found("credit_count[4:0] == 0", inputs[lower_pin])
+chosen = None
+options = first_gate_options()
+for size in (1, 2, 3):
+    for subset in itertools.combinations(options, size):
+        injected = dict(reference_leaves)
+        for inst, output, _, target in subset:
+            injected[output.getName()] = target
+        if cone_values(ends, injected, ones) == reference:
+            chosen = subset
+            break
+    if chosen:
+        break
 
-    # A register is read from the copy of its output (QN or a buffer after it) whose wire already runs
-    # nearest, since a far flip-flop's QN would otherwise drive the whole way itself
+if chosen is not None:
+    change.near([inst for inst, _, _, _ in chosen])
+    for inst, output, pins, _ in chosen:
+        change.found(f"first_n || group_free term, {inst.getName()} {inst.getMaster().getName()} "
+                     f"(count test into {', '.join(sorted(pins))})", output)
     count_n = [nearest(logic.copies(net), change.point) for net in count_qn]
-    first_n = nearest(logic.copies(first_qn), change.point)
-    any_10 = change.gate("nand2", "a1_credit_any_10", count_n[1], count_n[0])
-    any_54 = change.gate("nand2", "a1_credit_any_54", count_n[5], count_n[4])
-    none_32 = change.gate("ao22", "a1_credit_none_32", count_n[3], count_n[2], count_n[3], count_n[2])
-    none_54_10 = change.gate("aoi22", "a1_credit_none_54_10", first_n, any_10, any_54, any_54)
-    change.connect(source.getInst(), lower_pin, none_32)
-    change.connect(source.getInst(), upper_pin, none_54_10)
-
-
-    change.check("credit_available", available, count_qn + [first_qn], four_credit_rule)
+    some_54 = change.gate("nand2", "a1_credit_some_54", count_n[5], count_n[4])
+    some_32 = change.gate("nand2", "a1_credit_some_32", count_n[3], count_n[2])
+    none_52 = None
+    made = {}
+    moved = []
+    for inst, _, pins, _ in chosen:
+        for pin, mode in sorted(pins.items()):
+            net = inst.findITerm(pin).getNet()
+            key = (net.getName(), mode)
+            if key not in made:
+                index = len(made)
+                if mode == "and":
+                    made[key] = change.gate("ao22", f"a1_credit_term_{index}", net, some_54, net, some_32)
+                else:
+                    if none_52 is None:
+                        none_52 = change.gate("nor2", "a1_credit_none_52", some_54, some_32)
+                    made[key] = change.gate("ao22", f"a1_credit_term_{index}", net, net, none_52, none_52)
+            moved.append((inst.findITerm(pin), made[key]))
 else:
-    # Some syntheses keep only credit_count == 0, as an AND2 of two three-bit zero tests whose pair also
-    # sits inside other gates of the issue decision. The new zero test, first ? credit_count[5:2] == 0 :
-    # credit_count == 0, takes every load of the old one and every gate input pair that rebuilds it.
-    zero = root("credit_count == 0", matches("credit_count == 0", count_names, all_zero(count_names)))
-    source = logic.driver(zero)
-    halves = [net for net in logic.inputs(source).values() if net is not None]
-    change.near([source.getInst()])
-    change.found("credit_count == 0", zero)
+    change.lines.append("  fallback           no gate of the first flag takes the count test alone; ar_space takes it")
+    loads = functional_loads(space_qn)
+    if not loads:
+        fail(f"{fill}.ar_space has no functional load")
+    change.near([iterm.getInst() for iterm in loads])
+    change.found(f"!ar_space, with {len(loads)} functional loads", space_qn)
     count_n = [nearest(logic.copies(net), change.point) for net in count_qn]
     first_n = nearest(logic.copies(first_qn), change.point)
     some_54 = change.gate("nand2", "a1_credit_some_54", count_n[5], count_n[4])
     some_32 = change.gate("nand2", "a1_credit_some_32", count_n[3], count_n[2])
     none_52 = change.gate("nor2", "a1_credit_none_52", some_54, some_32)
     first = change.gate("inv", "a1_credit_first", first_n)
-    zero_new = change.gate("ao22", "a1_credit_none", first, none_52, first_n, zero)
-    new_cells = {inst.getName() for inst in change.cells}
-    for iterm in list(zero.getITerms()):
-        if iterm.isInputSignal() and iterm.getInst().getName() not in new_cells:
-            change.connect(iterm.getInst(), iterm.getMTerm().getName(), zero_new)
-    for inst in block.getInsts():
-        pins = {iterm.getMTerm().getName(): iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal()}
-        for first_pin, second_pin in (("A1", "A2"), ("B1", "B2")):
-            pair = {pins.get(first_pin), pins.get(second_pin)}
-            if len(halves) == 2 and pair == set(halves):
-                change.connect(inst, first_pin, zero_new)
-                change.connect(inst, second_pin, zero_new)
-    change.check("credit_count == 0 for issue", zero_new, count_qn + [first_qn],
-                 lambda values, ones: ~four_credit_rule(values, ones))
+    new_net = change.gate("ao22", "a1_credit_space_n", first, none_52, space_qn, space_qn)
+    moved = [(iterm, new_net) for iterm in loads]
+
+# The pins moved, then the whole cone against the reference. The planted fault leaves the last pin where it was.
+if args.fault == "pin-left":
+    moved = moved[:-1]
+for iterm, net in moved:
+    change.connect(iterm.getInst(), iterm.getMTerm().getName(), net)
+
+after = cone_values(ends, reference_leaves, ones)
+differ = sorted(name for name in reference if after.get(name) != reference[name])
+if differ:
+    fail(f"change 1 differs from issue with ar_space && (!first || |credit_count[5:2]) at {len(differ)} of "
+         f"{len(reference)} cone ends: {differ[:5]}")
+change.lines.append(f"  check              all {len(ends)} ends of the ar_space cone equal A0 with ar_space && (!first || "
+                    f"|credit_count[5:2]), on {ones.bit_length()} random patterns of {len(leaf_names)} leaves")
 gates = {"change 1": change.record()}
 
 # Change 2, sticky underrun status bit
@@ -352,7 +546,7 @@ beats_passed_n = nearest(logic.copies(inverted(f"{xpose}.beats_passed[3]")), cha
 drain_strip_n = nearest(logic.copies(inverted(f"{xpose}.drain_strip[3]")), change.point)
 second_due_n = nearest(logic.copies(inverted(f"{xpose}.second_due")), change.point)
 run_start_n = nearest(logic.copies(inverted(f"{xpose}.run_start")), change.point)
-idle_n = nearest(logic.copies(inverted("dp_idle")), change.point)
+idle_n = change.reach(nearest(logic.copies(inverted("dp_idle")), change.point), "a1_window_idle")
 window = change.flop()
 window_n = window.findITerm("QN").getNet()
 strip_early = change.gate("nand2", "a1_window_strip_early", drain_strip_n, second_due_n)
@@ -384,7 +578,26 @@ if out_idle.getName() != "u_datapath.out_idle":
 change.check("drained in A0", drained, drained_parts, lambda values, ones: values[drained_parts[0].getName()]
              & values[drained_parts[1].getName()] & values[drained_parts[2].getName()] & values[drained_parts[3].getName()])
 
-# Sticky flag, on a spare flip-flop without reset:
+# The sink's ready arrives 450 ps into the cycle, from the east pins, so the underrun term is registered beside the
+# output register (a spare flip-flop) and carried from there to the bridge. The sticky flag, its clear and its read
+# path sit at the bridge, whose signals then stay local (a1-01 drew the clear, the written data bit and the flag
+# across the block on x1 spares, and missed the slew limit by up to 182 ps).
+change.near([register("u_datapath.u_out.out_valid")])
+out_ready = change.found("out_ready", nearest(logic.copies(net_named("out_ready")), change.point))
+out_idle = change.found("!out_valid", nearest(logic.copies(out_idle), change.point))
+drained = change.found("drained", nearest(logic.copies(drained), change.point))
+window_far = change.reach(window_n, "a1_underrun_window")
+offered_n = change.gate("nand2", "a1_underrun_ready_empty", out_ready, out_idle)
+underrun_early = change.gate("nor2", "a1_underrun_running", offered_n, drained)
+underrun_d = change.gate("ao22", "a1_underrun_d", underrun_early, window_far, None, None)
+change.check("underrun D", underrun_d, [out_ready, out_idle, drained, window_n],
+             lambda values, ones: values[out_ready.getName()] & values[out_idle.getName()]
+             & ~values[drained.getName()] & values[window_n.getName()])
+underrun_register = change.flop()
+change.connect(underrun_register, "D", underrun_d)
+underrun_n = underrun_register.findITerm("QN").getNet()
+
+# Sticky flag, on a spare flip-flop without reset, beside the bridge:
 # underrun_flag <= !rst && (underrun || (underrun_flag && !(status_clear && data[2]))).
 # status_clear (a write to INT_STATUS in DECODE) is found by its function. DECODE is the enable of the clock
 # gate of the registers that the bridge captures only in DECODE (list_address).
@@ -414,42 +627,31 @@ reset = net_named("core_reset")
 reset_leaves = sorted(logic.support(reset))
 running = matches("!core_reset", reset_leaves, lambda values, ones: ~logic.value(reset, values, ones), depth=6)
 
-# The written data bit is inverted beside the bridge, so that its register does not drive the way east
-change.near([register(f"{bridge}.data[2]")])
-data_n = nearest(logic.copies(inverted(f"{bridge}.data[2]")), change.point)
-data = change.gate("inv", "a1_underrun_data_2", data_n)
-
-# The sink's ready arrives 450 ps into the cycle, from the east pins, so the flag and its logic sit beside
-# the output register, and the bridge's slower signals come to them
-change.near([register("u_datapath.u_out.out_valid")])
-out_ready = change.found("out_ready", nearest(logic.copies(net_named("out_ready")), change.point))
-out_idle = change.found("!out_valid", nearest(logic.copies(out_idle), change.point))
-drained = change.found("drained", nearest(logic.copies(drained), change.point))
+acknowledge = register(f"{bridge}.acknowledge_data[2]")
+change.near([register(f"{bridge}.data[2]"), acknowledge])
+underrun_n = change.reach(underrun_n, "a1_underrun")
+data_n = change.found("!data[2]", nearest(logic.copies(inverted(f"{bridge}.data[2]")), change.point))
 status_clear = change.found("status_clear", nearest(status_clear, change.point))
 running = change.found("!rst", nearest(running, change.point))
 flag = change.flop()
 flag_n = flag.findITerm("QN").getNet()
-offered_n = change.gate("nand2", "a1_underrun_ready_empty", out_ready, out_idle)
-underrun_early = change.gate("nor2", "a1_underrun_running", offered_n, drained)
-hold = change.gate("aoi22", "a1_underrun_hold", flag_n, flag_n, status_clear, data)
-flag_any = change.gate("ao22", "a1_underrun_any", underrun_early, window_n, hold, hold)
-flag_next = change.gate("ao22", "a1_underrun_next", running, flag_any, running, flag_any)
+data = change.gate("inv", "a1_underrun_data_2", data_n)
+hold_n = change.gate("ao22", "a1_underrun_hold_n", flag_n, flag_n, status_clear, data)
+flag_any = change.gate("nand2", "a1_underrun_any", underrun_n, hold_n)
+flag_next = change.gate("ao22", "a1_underrun_next", running, flag_any, None, None)
 change.connect(flag, "D", flag_next)
 
 
 def flag_rule(values, ones):
-    underrun = values[out_ready.getName()] & values[out_idle.getName()] & ~values[drained.getName()]
-    underrun &= values[window_n.getName()]
+    underrun = ~values[underrun_n.getName()]
     cleared = values[status_clear.getName()] & ~values[data_n.getName()]
     return values[running.getName()] & (underrun | (~values[flag_n.getName()] & ~cleared))
 
 
-change.check("underrun_flag D", flag_next, [out_ready, out_idle, drained, window_n, status_clear, data_n, running, flag_n],
-             flag_rule)
+change.check("underrun_flag D", flag_next, [underrun_n, status_clear, data_n, running, flag_n], flag_rule)
 
 # Read path: INT_STATUS bit 2 is read in DECODE through acknowledge_data[2], which A0 loads with 0 there
 # (register_value[2] was 0 for every address). The new D is the old one OR DECODE && address[3:2] == 2 && flag.
-acknowledge = register(f"{bridge}.acknowledge_data[2]")
 data_old = acknowledge.findITerm("D").getNet()
 change.near([acknowledge])
 decode_near = change.found("state == DECODE", nearest(logic.copies(decode), change.point))
