@@ -63,6 +63,9 @@ LOGS    := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 STAMPS  := $(BUILD)/stamps
 
+# A Python with the klayout module, for the GDS comparisons; the environment's PYTHON_EXE is one
+PYTHON_EXE ?= python3
+
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 PYROAD   := openroad -python -exit -no_init -no_splash -threads $(THREADS)
 

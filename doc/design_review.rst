@@ -205,3 +205,11 @@ were seen to fail on A0 and on four broken copies of the patch. No timing, equiv
      - OK
      - None needed.
      - ``first_tile`` of the A1 bench (1, 2 and 3 credits free), Murphi ``fill_a1`` and ``xpose_a1``
+
+The patch changed after this review, and the changed version has not been reviewed again: run a1-01 showed that
+``out_ready``, which arrives 450 ps into the cycle, cannot reach the sticky flag through spare gates in the same cycle,
+so the underrun term is now registered beside the output register (a third spare flip-flop, without reset) and the
+flag takes it one cycle later. The interface document says so. The A1 bench passes on the changed patch (16 of 16
+runs, ``signoff run signoff/pge_a1.toml --only design,bench``); A6's same-cycle case now reads "a set in the cycle of
+the clearing write or the cycle before it wins", and A5's reset argument gains the registered term, which holds 0 from
+the second reset cycle on. Neither has a bench run of its own.

@@ -418,11 +418,30 @@ Four-credit rule
 
 A tile's first gather issues only when at least four credits are free, and every other gather when one is. In
 ``pge_fill`` the credit term of the issue decision, ``|credit_count``, becomes
-``queue_head.first ? |credit_count[5:2] : |credit_count``. Both inputs are registers beside the issue logic in the west
-column: the six bits of the free count and the first flag of the queue head (bit 3 of ``queue_head``). The new gates
-take the loads of the net that A0 computes as ``|credit_count``, and the group allocation and the AR handshake stay as
-they are. The issue decision closes the tightest loop of the block, so the gates should come from the clusters nearest
-to it.
+``queue_head.first ? |credit_count[5:2] : |credit_count``. The decision is
+
+``issue = queue_head_valid & credit_available & ar_space & (!first | group_free)``
+
+and two of its terms are read nowhere else in the RTL: ``group_free`` (the allocated group is idle or full) and
+``ar_space`` (a register whose own next state reads it through ``issue``). A1's decision is A0's with either term
+replaced: ``group_free`` by ``group_free & |credit_count[5:2]``, since ``(!first | g) & (!first | s)`` is
+``!first | (g & s)``, or ``ar_space`` by ``ar_space & (!first | |credit_count[5:2])``. Every next-state function of the
+A0 netlist then becomes its A1 function once every functional load of the replaced term reads the new one, whatever
+shape synthesis gave the rest of the decision.
+
+The first attempt (run a1-01) instead moved the loads of A0's ``credit_count == 0`` net, which synthesis shares with the
+credit count's own update: the count changed too, the workload stalled on the netlist, and equivalence failed on 31
+registers. It also put the first flag, the decision's latest input, in series with the new gates on spares 10 to 25 um
+away, for -158.5 ps.
+
+As built, ``flow/scripts/a1_plan.py`` takes the first form. Synthesis folds ``group_free`` into the gates that read the
+first flag (an AO211 or OA211 of the flag and the group registers' terms), so the count test goes into those gates'
+group inputs: two NAND2 give ``|credit_count[5:4]`` and ``|credit_count[3:2]``, and an AO22 (or a NOR2 and an AO22 for an
+input of the other polarity) ANDs their OR into each such input. The first flag keeps its A0 path, and the count
+registers, which are early, meet two new gates. The second form, on ``ar_space``, is the fallback, and also the
+reference of the planner's check: the whole cone that ``ar_space`` reaches (flip-flop, clock-gate and SRAM inputs and
+ports, about 500 ends) is evaluated on 4,096 random patterns of its 560 to 630 leaves, before the pins are moved and
+after, and must equal A0 with ``ar_space`` replaced. A planted fault (one pin left on its A0 net) fails it.
 
 Underrun status
 ~~~~~~~~~~~~~~~
@@ -459,12 +478,16 @@ the second tile's first beat has reached the port by then. The window also spans
 without a gap once they have begun, since the first tile's strips are read from a full group. It needs no reset, since
 the reset sets ``dp_idle``.
 
-The sticky bit is a second spare flip-flop, ``underrun_flag`` in ``u_bridge``, with
-``next = !rst & (set | (underrun_flag & !(status_clear & data[2])))``. It is read through the existing status path: in
-the decode state ``register_value[2]`` goes to ``acknowledge_data[2]``, whose A0 D logic gives 0 in that state, so one
-AO22 adds the bit. ``INT_ENABLE`` and the interrupt logic do not change. ``out_ready`` arrives 450 ps into the cycle at
-the east pins, so the flag and its set gates should come from the east column's clusters. Its clear and its read cross
-to the register logic in the southeast on ordinary ``clk`` paths.
+``out_ready`` arrives 450 ps into the cycle at the east pins, so the set term is registered on a spare flip-flop beside
+the output register (``underrun`` in ``pge_datapath``, without reset: in reset the datapath is idle and the window
+open, so it holds 0 from the second reset cycle on). The sticky bit is a third spare flip-flop, ``underrun_flag`` in
+``u_bridge``, with ``next = !rst & (underrun | (underrun_flag & !(status_clear & data[2])))``, so the bit reads set from
+the second cycle after the gap. It is read through the existing status path: in the decode state ``register_value[2]``
+goes to ``acknowledge_data[2]``, whose A0 D logic gives 0 in that state, so one AO22 adds the bit. ``INT_ENABLE`` and the
+interrupt logic do not change. The flag, its clear and its read sit at the bridge, so only the registered term crosses
+the block. Where a net that a change reads or makes runs further than 40 um from its driver, two or four spare
+inverters share the way, chosen so that the longest hop is the shortest (a1-01 drew the clear, the written data bit
+and the flag across the block on x1 spares, and missed the slew limit by up to 182 ps on 15 pins).
 
 An earlier definition (the next tile not yet complete) set the bit on every start and missed gaps of up to 16 cycles,
 because a tile can be complete while its first strip is still being read (second review, case 3).

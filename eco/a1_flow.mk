@@ -82,9 +82,15 @@ $(A1_BUILD)/views/pge.gds: $(A1_STAMPS)/views.sha
 a1-spares: $(A1_BUILD)/6_final.odb
 	$(CHECK_PYROAD) tests/spares_record.py --a0 $(A1_BASE)/6_final.odb --a1 $< --output $(A1_REPORTS)/spares_record.txt
 
+# Base layers: every GDS layer up to M1 of A1 against A0's (tests/base_layers.py), geometry by geometry
+.PHONY: a1-base-layers
+a1-base-layers: $(A1_BUILD)/6_final.gds
+	$(PYTHON_EXE) tests/base_layers.py --a0 $(A1_BASE)/6_final.gds --a1 $< --report $(A1_REPORTS)/base_layers.txt
+
 # Planted faults: the spares record must refuse a copy of A1 with a used spare moved by one site,
 # and one with a used spare flip-flop behind a clock gate; the comparison of the a1-eco stage must
-# refuse the moved one too; the planner's cone check must refuse change 1 with one pin left unmoved
+# refuse the moved one too; the planner's cone check must refuse change 1 with one pin left unmoved; the
+# base-layer comparison must refuse A0's GDS with one M1 box added
 a1-faults: private CHECKS := $(A1_BUILD)/checks
 a1-faults: $(A1_BUILD)/6_final.odb
 	@mkdir -p $(CHECKS)/faults
@@ -98,6 +104,9 @@ a1-faults: $(A1_BUILD)/6_final.odb
 	$(call expect_failure,a1_plan_pin_left,a four-credit change with one pin of the decision left on its A0 net,\
 	  $(PYROAD) flow/scripts/a1_plan.py --input $(A1_BASE)/6_final.odb --platform $(PLATFORM_DIR) --fault pin-left \
 	    --plan $(CHECKS)/faults/a1_pin_left.tsv --report $(CHECKS)/faults/a1_pin_left.txt,^a1_plan: change 1 differs)
+	$(PYTHON_EXE) tests/cases/gds_extra_m1.py --input $(A1_BASE)/6_final.gds --output $(CHECKS)/faults/a0_extra_m1.gds
+	$(call expect_failure,a1_extra_m1,one M1 box added to A0's own GDS,\
+	  $(PYTHON_EXE) tests/base_layers.py --a0 $(A1_BASE)/6_final.gds --a1 $(CHECKS)/faults/a0_extra_m1.gds,^FAIL base layers)
 	$(CHECK_PYROAD) tests/cases/a1_spare_faults.py --input $< --fault gated --output $(CHECKS)/faults/a1_gated_spare.odb
 	$(call expect_failure,a1_gated_spare,a used spare flip-flop behind a clock gate,\
 	  $(CHECK_PYROAD) tests/spares_record.py --a0 $(A1_BASE)/6_final.odb --a1 $(CHECKS)/faults/a1_gated_spare.odb,\
@@ -126,6 +135,7 @@ a1-signoff: $(A1_BUILD)/6_final.odb $(A1_BUILD)/1_synth.v
 	signoff run signoff/pge_a1.toml -j $(THREADS) $(RECORD) --out build/signoff/pge-a1 || { echo "make a1-signoff: the sign-off command did not pass"; status=1; }; \
 	$(MAKE) a1-check-own A1_SPEF=build/signoff/pge-a1/parasitics/{kit_corner}.spef || { echo "make a1-signoff: an own check failed"; status=1; }; \
 	$(MAKE) a1-check-own-faults || { echo "make a1-signoff: a planted fault was not caught"; status=1; }; \
+	$(MAKE) a1-base-layers || { echo "make a1-signoff: A1's base layers differ from A0's"; status=1; }; \
 	$(MAKE) a1-spares a1-faults || { echo "make a1-signoff: the spares record failed"; status=1; }; \
 	$(MAKE) a1-check-four-state || { echo "make a1-signoff: four-state check failed"; status=1; }; \
 	exit $$status
