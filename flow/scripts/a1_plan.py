@@ -197,9 +197,16 @@ class Change:
         self.lines.append(f"  near               {', '.join(inst.getName() for inst in insts[:4])}"
                           f"{' and others' if len(insts) > 4 else ''} ({self.point[0] / dbu:.1f}, {self.point[1] / dbu:.1f} um)")
 
-    def gate(self, kind, output, *inputs):
-        """A spare gate near the change's point. An input given as None stays on the cluster's tie-low net."""
-        inst = spares.take(kind, self.point)
+    def gate(self, kind, output, *inputs, toward_inputs=False):
+        """A spare gate near the change's point, or halfway from there to its inputs' drivers. An input given as
+        None stays on the cluster's tie-low net."""
+        point = self.point
+        if toward_inputs:
+            drivers = [centre(logic.driver(net).getInst()) for net in inputs if net is not None and logic.driver(net)]
+            if drivers:
+                middle = (sum(x for x, _ in drivers) / len(drivers), sum(y for _, y in drivers) / len(drivers))
+                point = ((point[0] + middle[0]) / 2, (point[1] + middle[1]) / 2)
+        inst = spares.take(kind, point)
         pins = inputs_by_kind[kind]
         if len(inputs) != len(pins):
             fail(f"{kind} takes {len(pins)} inputs")
@@ -483,8 +490,10 @@ if chosen is not None:
         change.found(f"first_n || group_free term, {inst.getName()} {inst.getMaster().getName()} "
                      f"(count test into {', '.join(sorted(pins))})", output)
     count_n = [nearest(logic.copies(net), change.point) for net in count_qn]
-    some_54 = change.gate("nand2", "a1_credit_some_54", count_n[5], count_n[4])
-    some_32 = change.gate("nand2", "a1_credit_some_32", count_n[3], count_n[2])
+    # The count registers are early and the decision is late: the first gates sit toward the registers, so that
+    # their QN, which has no buffer, drives a short wire
+    some_54 = change.gate("nand2", "a1_credit_some_54", count_n[5], count_n[4], toward_inputs=True)
+    some_32 = change.gate("nand2", "a1_credit_some_32", count_n[3], count_n[2], toward_inputs=True)
     none_52 = None
     made = {}
     moved = []
