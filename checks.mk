@@ -30,14 +30,18 @@ ci-own-placed: $(OUT)/4_place.odb
 ci: ci-function ci-flow ci-early ci-own
 	@echo "ci: 4 passed, 0 failed"
 
-# Sign-off: the whole command on the final layout, then the own checks on the same database and
-# its extracted parasitics, A0's hand-off views, then A1 (the ECO on A0's routed database, its views,
-# its sign-off and own checks). The command's verdict stands first, so an open item does not stop
-# the rest, and make fails if any part fails.
-.PHONY: signoff
+# Sign-off: A0 and A1 side by side, since A1 needs only A0's final database and GDS.
+# A0: the whole command on the final layout, then the own checks on the same database and its
+# extracted parasitics, and A0's hand-off views. A1: the ECO on A0's routed database with its views,
+# then its sign-off and own checks. The command's verdict stands first in each, so an open item does
+# not stop the rest, and make fails if any part fails.
+.PHONY: signoff signoff-a0 signoff-a1
 # RECORD=--record writes the run's figures to runs/signoff.csv, against which later runs are held.
 RECORD ?=
-signoff: $(OUT)/6_final.odb
+signoff: $(OUT)/6_final.odb $(OUT)/6_final.gds
+	$(MAKE) -k -j2 signoff-a0 signoff-a1
+
+signoff-a0:
 	@status=0; \
 	$(SIGNOFF) $(RECORD) --out build/signoff/pge || { echo "make signoff: the sign-off command did not pass"; status=1; }; \
 	$(MAKE) check-floorplan check-floorplan-case || { echo "make signoff: floorplan check failed"; status=1; }; \
@@ -45,6 +49,10 @@ signoff: $(OUT)/6_final.odb
 	$(MAKE) check-own-faults DB=6_final || { echo "make signoff: a planted fault was not caught"; status=1; }; \
 	$(MAKE) check-four-state || { echo "make signoff: four-state check failed"; status=1; }; \
 	$(MAKE) views || { echo "make signoff: A0's views were not written"; status=1; }; \
+	exit $$status
+
+signoff-a1:
+	@status=0; \
 	$(MAKE) a1 || { echo "make signoff: the A1 ECO did not build"; status=1; }; \
 	$(MAKE) a1-signoff RECORD=$(RECORD) || { echo "make signoff: A1 did not pass"; status=1; }; \
 	exit $$status
