@@ -57,6 +57,7 @@ HOLD_MARGIN   ?= 5
 ROUTE_ADJUSTMENT ?= 0.25
 ROUTE_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 10
+CLOCK_SKEW_GOAL ?= 70
 
 OUT     := $(BUILD)
 LOGS    := $(BUILD)/logs
@@ -74,7 +75,7 @@ export OUT_DIR := $(OUT)
 export REPORT_DIR := $(REPORTS)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts groute route eco slew final picture ci-flow check-constraints check-floorplan check-floorplan-case clean FORCE
+.PHONY: synth floorplan pdn place cts groute route eco slew clock-eco final picture ci-flow check-constraints check-floorplan check-floorplan-case clean FORCE
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -85,6 +86,7 @@ groute: $(OUT)/6_1_groute.odb
 route: $(OUT)/6_2_droute.odb
 eco: $(OUT)/6_3_eco.odb
 slew: $(OUT)/6_3_slew.odb
+clock-eco: $(OUT)/6_3_clock.odb
 final: $(OUT)/6_final.gds $(REPORTS)/6_final_clock_slow.txt
 $(OUT)/6_final.odb: $(OUT)/6_final.gds
 
@@ -125,7 +127,10 @@ $(STAMPS)/eco.sha: $(OUT)/6_2_droute.odb FORCE
 $(STAMPS)/slew.sha: $(OUT)/6_3_eco.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_slew.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN))
 
-$(STAMPS)/final.sha: $(OUT)/6_3_slew.odb FORCE
+$(STAMPS)/clock.sha: $(OUT)/6_3_slew.odb FORCE
+	$(call hash_inputs,$< flow/setup.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(CLOCK_SKEW_GOAL))
+
+$(STAMPS)/final.sha: $(OUT)/6_3_clock.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/final.tcl flow/report.tcl flow/clock_report.tcl flow/scripts/stream_gds.py constraints/pge_func.sdc,$(REPAIR_VT_LIST))
 
 # A step's log goes to its file, and its end to the terminal when the step fails
@@ -205,6 +210,16 @@ $(OUT)/6_3_slew.odb: $(STAMPS)/slew.sha
 	$(call step,6_3_extract_3,STAGE=6_3_eco REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/extract.tcl)
 	$(call step,6_3_slew,ECO_INPUT=6_3_eco ECO_OUTPUT=6_3_slew REPAIR_VT_LIST="$(REPAIR_VT_LIST)" \
 	  HOLD_MARGIN=$(HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(OPENROAD) flow/eco_slew.tcl)
+
+# Clock balance on the extracted layout: a tap whose latest sink is more than CLOCK_SKEW_GOAL after the
+# tree's earliest sink loses the buffers ahead of its root; then a repair round on the new extraction
+$(OUT)/6_3_clock.odb: $(STAMPS)/clock.sha
+	$(call step,6_3_extract_4,STAGE=6_3_slew REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/extract.tcl)
+	$(call step,6_3_clock_edit,ECO_INPUT=6_3_slew ECO_OUTPUT=6_3_clock_edit CLOCK_SKEW_GOAL=$(CLOCK_SKEW_GOAL) \
+	  REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/eco_clock.tcl)
+	$(call step,6_3_extract_5,STAGE=6_3_clock_edit REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/extract.tcl)
+	$(call step,6_3_clock,ECO_INPUT=6_3_clock_edit ECO_OUTPUT=6_3_clock REPAIR_VT_LIST="$(REPAIR_VT_LIST)" \
+	  HOLD_MARGIN=$(HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(OPENROAD) flow/eco.tcl)
 
 # Fill, the final database, netlist and DEF, and the GDS streamed from them
 $(OUT)/6_final.gds: $(STAMPS)/final.sha

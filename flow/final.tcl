@@ -1,7 +1,7 @@
 # Fill, final database, netlist and DEF
 source flow/setup.tcl
 source flow/report.tcl
-read_design $::env(OUT_DIR)/6_3_slew.odb
+read_design $::env(OUT_DIR)/6_3_clock.odb
 
 set ::clock_tree_built 1
 read_sdc constraints/pge_func.sdc
