@@ -131,6 +131,25 @@ Runs
      - 0
      - not routed
      - not read
+   * - full-05
+     - 6581332, 9b50433
+     - complete sign-off run from an empty build folder; the command's checks all pass (its verdict FAIL only on the
+       stale rtl row); own clock check fails on skew
+     - +10.6
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 7,991
+   * - a1-02
+     - 9b50433
+     - A1 on the full-05 database, sign-off run, FAIL (slack, frozen open); function passes
+     - -99.6
+     - -18,565
+     - +5.7
+     - 0
+     - 0
+     - 7,991
 
 A dash means the figure does not apply to the run. Each run that decided something has its record beside this table.
 
