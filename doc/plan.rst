@@ -339,7 +339,12 @@ width and relies on its drivers. The builder's net repair would buffer the trunk
 high slew, so those buffers are taken out again and the trunk is kept out of later repair.
 
 A tap whose tree comes out a level shallower than the deepest one gets a buffer ahead of its root, which evens the taps
-to within half a buffer delay. SRAM clock pins are taken off the macro tree and hung on the nearest ungated leaf through a
+to within half a buffer delay on placement estimates. On extraction a far tap with such a buffer can come out latest
+(run full-05: tap 7, at the end of a 140 um branch of the spine, whose slow input slew makes the buffer ahead cost more
+than the estimate), so after the post-route repair a clock balance stage (``flow/eco_clock.tcl``) reads each tap's
+earliest and latest sink on the extracted layout at SS, and a tap whose latest sink comes more than 70 ps after the
+tree's earliest sink loses its buffers ahead; the spine is routed again and a repair round takes the hold paths that
+this shortens. SRAM clock pins are taken off the macro tree and hung on the nearest ungated leaf through a
 buffer of their own, since the builder would otherwise clock them well ahead of their flip-flops. Every clock gate is
 first split into copies that each drive at most 16 registers within 24 um, and the gates drive their registers without a
 buffer. Registers on an ungated leaf get one buffer that stands for the gate.
