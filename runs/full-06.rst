@@ -52,3 +52,47 @@ cells and routed 66 nets again (0 markers).
      - 49,092
 
 At TT the flow's figures are 267.7 / 212.8 / 54.9 ps and at FF 234.0 / 185.2 / 48.8 ps.
+
+Sign-off
+--------
+
+The command, 24 minutes at ``-j 8``, beside A1's build::
+
+    SIGNOFF PASS pge: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+    PASS  slack       setup/func/SS: 0.013384 ns, u_datapath.u_xpose.u_staging.transposed_select[0]_reg/QN to
+                      u_datapath.u_xpose.beat_data[28]_reg/D
+                      hold/func/FF: 0.005143 ns, u_datapath.u_fill.gather_ready_reg/QN to
+                      u_datapath.u_xpose.hold_data[2][57]_reg/SI
+    PASS  electrical  slew/func/SS: 0 pins over; worst u_datapath.u_mask.masked_data[246]_reg/SI 0.3136 ns (at most 0.32)
+    PASS  clocks      port_skew/func/SS/clk: 0.019303 ns (at most 0.05); slew/func/TT: 59.768 ps (at most 60)
+    PASS  ir          drop/VDD 1.0999 %, drop/VSS 1.1907 % (at most 2)
+    PASS  rtl, equiv, gatesim (24 of 24), mutants, coverage, bench, lvs, drc (0 violations), routing, power (124.6 mW)
+
+Own checks on the same database and the command's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion (ps)
+     - earliest (ps)
+     - skew (ps)
+     - full-05 insertion / skew
+   * - SS
+     - 335.5
+     - 260.0
+     - 75.5
+     - 343.3 / 99.3
+   * - TT
+     - 267.7
+     - 212.8
+     - 54.9
+     - 276.3 / 82.6
+   * - FF
+     - 234.0
+     - 185.2
+     - 48.8
+     - 240.0 / 73.4
+
+Both modes give the same figures. ``pclk``: 117.1 to 152.9 ps at SS.

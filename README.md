@@ -7,71 +7,72 @@ through a two-tile SRAM buffer and a register transpose, applies the pass mask a
 1.0 GHz, 32 GB/s, which matches one LPDDR5-8000 x32 channel. The block is ASAP7, about 41,000 standard cells and 13 SRAMs,
 hardened flat as level `pge`.
 
-![routed pge](runs/full-04/layout.png)
+![routed pge](runs/full-06/layout.png)
 
-*Routed layout of run full-04: tile banks north and south of the staging in the west half, mask banks in the east
+*Routed layout of run full-06: tile banks north and south of the staging in the west half, mask banks in the east
 half, the pass-list SRAM in the southeast.*
 
 ## Targets and results
 
-Figures name the commit and the run that made them; records are in `runs/`. The design is **not signed off**: the
-last complete `make signoff` (full-04, commit 230bb6d) ends in SIGNOFF FAIL with 27 checks passing and one failing,
-the RTL check (`rtl`), which is now on the pending list in `signoff/pending`. Every other target of the specification
-is met in that run, the clock targets included.
+Figures name the commit and the run that made them; records are in `runs/`. **A0 is signed off**: run full-06 ends in
+SIGNOFF PASS (28 checks pass, nothing pending for `pge`), and every own check passes on the same database. **A1 is not
+signed off**: its function passes every check, but setup misses by 71.3 ps at SS and the frozen check counts changed
+V1 landings under M1 (both in `signoff/pending`), and its M1 differs from A0's by landing slivers (record a1-03).
+Release 1.0 is not declared.
 
-RTL freeze: commit a583c22, with later changes to the staging's column select (ae687ed) for the setup miss of
-full-03. The outline is frozen in the locked limits: core 208.224 x 138.240 um, die 212.544 x 142.560 um (30,300 um2).
+full-06 was built by `make final` (f622cac) in a build folder that held full-05's stages, whose inputs were unchanged
+(full-05: clean clone, empty build folder, 6581332), and signed off by `make signoff RECORD=--record` at 44221f9.
 
-| target (specification) | measured | commit, run |
-|---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | setup +11.4 ps on the routed layout, every mode and corner | 230bb6d, full-04 |
-| hold at FF, 8 ps uncertainty | +5.2 ps | 230bb6d, full-04 |
-| port budgets: AXI 400 ps, stream 450 ps, APB 5 ns, from the mean clock arrival | sdc, constrained, exceptions pass; port skew 22.4 ps of 50 at SS | 230bb6d, full-04 |
-| modes `func` and `shift` at 100 MHz, full scan, clock gating | both modes timed; 8 chains (7 on `clk`, 1 on `pclk`) flush through the final netlist | 230bb6d, full-04 |
-| outline about 3:2, 48% starting utilization, die at most 30,301 um2 | core 208.2 x 138.2 um (1.51:1), 47.8% at floorplan, die 30,300 um2 | 230bb6d, full-04 |
-| clock insertion at most 350 ps, every corner | 330.9 ps at SS, 264.6 at TT, 230.4 at FF, both modes (own check, extracted) | 230bb6d, full-04 |
-| clock skew at most 80 ps | 76.8 ps at SS, 59.3 at TT, 51.6 at FF, both modes (own check) | 230bb6d, full-04 |
-| clock pin slew at TT at most 60 ps (sign-off limit) | 58.2 ps | 230bb6d, full-04 |
-| signals on M1 to M7, M8 and M9 for power | routing passes with signals on M2 to M7; DRC 0 markers beyond the stock rules; LVS passes | 230bb6d, full-04 |
-| slew and capacitance limits | pass, worst slew 317.9 ps of 320 at SS | 230bb6d, full-04 |
-| static IR drop within 2% per rail | 1.10% on VDD, 1.19% on VSS, at the 40 um bump sites | 230bb6d, full-04 |
-| SLVT at most 25% of cells | 9.14% | 230bb6d, full-04 |
-| spare cells within 2% of cell area in every region | spare check passes, 84 spare flip-flops on ungated leaves and on the chains | 230bb6d, full-04 |
-| `bench_out_beats_per_kcycle` at least 990 | 997 | 230bb6d, full-04 |
-| `bench_tile_to_out_cycles` at most 13 | 8 | 230bb6d, full-04 |
-| about 50,000 cells (estimate) | 41,178 at synthesis, so the planned size is corrected to about 41,000; 47,743 routed | 230bb6d, full-04 |
-| coverage 90% of lines and branches | 98.2% and 98.0% | 230bb6d, full-04 |
-| mutants: 26 of 30, and 14 of 20 in control | 30 of 30, and 19 of 20 | 230bb6d, full-04 |
-| equivalence of the final netlist with its synthesis and with the RTL | equiv passes; **rtl fails**: 168 RTL and 74 netlist registers unpaired | 230bb6d, full-04 |
-| power in the workload window | 124.2 mW (90 mW of it in the SRAMs, typical-only models, so an estimate) | 230bb6d, full-04 |
+RTL freeze: commit a583c22, with later changes to the staging's column select (ae687ed, then 32769a7: one registered
+select). The outline is frozen in the locked limits: core 208.224 x 138.240 um, die 212.544 x 142.560 um (30,300 um2).
+
+| target (specification) | A0: measured | A1: measured | run |
+|---|---|---|---|
+| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | setup +13.4 ps, every mode and corner | **-71.3 ps** at SS (count test on spare gates) | full-06, a1-03 |
+| hold at FF, 8 ps uncertainty | +5.1 ps | see a1-03 | full-06, a1-03 |
+| port budgets: AXI 400 ps, stream 450 ps, APB 5 ns, from the mean clock arrival | pass; port skew 19.3 ps of 50 at SS | see a1-03 | full-06 |
+| modes `func` and `shift` at 100 MHz, full scan, clock gating | both modes timed; 8 chains flush through the final netlist | 8 chains flush, with the 3 used spare flip-flops | full-06, a1-03 |
+| outline about 3:2, 48% starting utilization, die at most 30,301 um2 | core 208.2 x 138.2 um (1.51:1), 47.7% at floorplan, die 30,300 um2 | same outline, pins and placement | full-06 |
+| clock insertion at most 350 ps, every corner | 335.5 ps at SS, 267.7 at TT, 234.0 at FF, both modes (own check, sign-off parasitics) | see a1-03 | full-06 |
+| clock skew at most 80 ps | 75.5 ps at SS, 54.9 at TT, 48.8 at FF, both modes (own check) | see a1-03 | full-06 |
+| clock pin slew at TT at most 60 ps (sign-off limit) | 59.8 ps | see a1-03 | full-06 |
+| signals on M1 to M7, M8 and M9 for power | routing passes with signals on M2 to M7; DRC 0 markers beyond the stock rules; LVS passes | DRC, LVS, routing pass | full-06, a1-03 |
+| slew and capacitance limits | pass, worst slew 313.6 ps of 320 at SS | pass | full-06, a1-03 |
+| static IR drop within 2% per rail | 1.10% on VDD, 1.19% on VSS, at the 40 um bump sites | see a1-03 | full-06 |
+| SLVT at most 25% of cells | 8.82% | see a1-03 | full-06 |
+| spare cells within 2% of cell area in every region | spare check passes | spares record: 31 used (5 and 26), the rest left | full-06, a1-03 |
+| `bench_out_beats_per_kcycle` at least 990 | 997 | 997 (patched RTL) | full-06 |
+| `bench_tile_to_out_cycles` at most 13 | 8 | 8 | full-06 |
+| about 50,000 cells (estimate) | 41,014 at synthesis, so the planned size is corrected to about 41,000; 49,092 routed | 0 cells added, removed, moved or resized | full-06, a1-03 |
+| coverage 90% of lines and branches | 98.2% and 98.0% | 3 of 3 items pass | full-06 |
+| mutants: 26 of 30, and 14 of 20 in control | 30 of 30, and 19 of 20 | pass (one survivor in control, as in A0) | full-06 |
+| equivalence of the final netlist with its synthesis and with the RTL | both pass | both pass, against the patched RTL | full-06, a1-03 |
+| A1 base layers equal to A0's | | **M1 differs** by 75 V1-landing slivers; layers below M1 equal | a1-03 |
+| power in the workload window | 124.6 mW (90 mW of it in the SRAMs, typical-only models, so an estimate) | see a1-03 | full-06 |
 
 ## Status
 
 Closed: the specification (`doc/`), the Murphi models and the Python reference model (both with the A1 rules), the full
-RTL, the testbench with twelve runs, constraints for both modes, the flow from synthesis to GDS, and `make signoff`,
-which runs the sign-off command and every own check. In full-04 the designed clock trunk meets insertion and skew at
-every corner, setup and slew pass after the post-route repair rounds, and 27 sign-off checks pass, among them hold,
-clock pin slew, DRC, LVS, routing, equivalence, crossings, gate-level simulation, power and IR drop.
+RTL, the testbench with twelve runs, constraints for both modes, the flow from synthesis to GDS with its clock balance
+stage, and `make signoff`, which builds A0 and A1, runs both sign-off configurations and every own check, and writes the
+views. A0 (full-06) passes the sign-off command and every own check: the designed clock trunk, balanced on extraction,
+meets insertion and skew at every corner in both modes; setup, hold and slew pass after the post-route repair rounds.
 
 Open:
-- The RTL check (`signoff/pending`). Synthesis merged the four copies of the staging's column select (ae687ed) into
-  one, since the `keep` attribute on their wires does not stop the merge, and the check then pairs neither those
-  registers nor 66 others in modules that full-03 paired, among them `u_seq.queue` and `u_bridge.state`. The final
-  netlist equals its synthesis (equiv) and passes every bench run at gate level. The next run takes the copies out of
-  the RTL. A `[[retimed]]` entry for the copies was tried on the same database and left 66 and 68 registers unpaired.
-- The clock-pin slew at TT (58.2 ps of 60), the skew at SS (76.8 ps of 80) and the worst signal slew (317.9 of 320 ps)
-  pass with little margin.
+- **A1 setup** (`signoff/pending`, three attempts): -158.5 ps in a1-01, -128.8 ps with the new mapping on full-04, -99.6
+  ps in a1-02 and -71.3 ps in a1-03. The four-credit test needs two levels of x1 spare gates and about 27 um of wire in
+  front of the issue decision, which has about 610 ps of A0 logic after it; the nearest spare clusters stand 12 to 15
+  um away. A metal-only change cannot resize or move cells; closing it needs spares beside the issue logic in A0.
+- **A1 frozen M1** (`signoff/pending`): the check counts the V1 landings that changed on the touched pins under M1 (64 in
+  a1-02). New connections to spare pins need V1 landings, and the router moves some landings of rerouted nets along
+  their pins. The M1 mask differs from A0's by the M1 enclosures of landings that reach past a pin's end (75 slivers,
+  0.0146 um2 in a1-02; `tests/base_layers.py`, `make a1-base-layers`), so A1's base layers do not fully match A0's.
+- Clock-pin slew at TT (59.8 ps of 60), worst signal slew (313.6 of 320 ps) and hold (+5.1 ps) pass with little margin.
+- Global route still ends slightly negative (-4.7 ps in full-05), so detailed routing starts without the margin that
+  issue 8 asked for; the repair rounds after it take back the 30 ps that routing costs.
 - One mutant survives in control logic (`runs/function-01.rst`); it is implied by the term beside it, so no test can
   reach it.
-- The metal-only respin A1 (`runs/a1-01.rst`). Specification, RTL and testbench patches, models and the function
-  checks pass (`runs/function-a1.rst`). `make a1` builds A1 on the full-04 database with 5 spare cells for the
-  four-credit rule and 16 for the underrun bit, no cell added, moved or resized, and `make a1-signoff` runs the
-  sign-off command on `signoff/pge_a1.toml` and the own checks. A1 is not signed off: setup misses by 158.5 ps at SS
-  (the gather's first flag now passes two spare gates into the issue decision), 15 pins of spare-cell nets miss the
-  slew limit, and the frozen check counts the 50 new M1-M2 vias on the touched pins as M1 changes. These three stand
-  in `signoff/pending`. Worse, the workload stalls on the A1 netlist with no burst issued, so the mapping of the
-  four-credit rule onto the full-04 netlist is wrong. The spares record (`tests/spares_record.py`) has not run on it.
-- Release 1.0 is not declared, since neither revision is signed off.
+- Release 1.0 is not declared, since A1 is not signed off.
 
 ## Building and testing
 
@@ -82,14 +83,13 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command on the RTL (lock, design, bench, coverage, mutants), the flow from synthesis to placement with
 its constraint and floorplan checks, the early sign-off run on the placed database, the reference model's tests and the
 four-state reset check. Other targets: `make model` (Murphi models of A0 and A1, outside CI), `make a1-sources` (the A1 RTL and testbench, patched into `build/a1`), `make synth`, `make floorplan`,
-`make place`, `make cts`, `make route`, `make eco` (post-route repair in two rounds), `make slew` (a last round for nets still over the slew limit), `make final`, `make views`
-(GDS, LEF, a Liberty model per corner, netlist, SPEF and SDC in `build/pge/views`), and `make signoff`, which builds to
-GDS and runs the whole sign-off command and the own checks (hours, outside CI; `RECORD=--record` writes
+`make place`, `make cts`, `make route`, `make eco` (post-route repair in two rounds), `make slew` (a last round for nets still over the slew limit), `make clock-eco` (clock balance on the extracted layout, then a repair round), `make final`, `make views`
+(GDS, LEF, a Liberty model per corner, netlist, SPEF and SDC in `build/pge/views`), `make a1` (A1 on A0's routed database), `make a1-signoff`, `make a1-spares` (the spares record) and `make signoff`, which builds A0 and A1 to GDS and runs both sign-off configurations and all own checks (hours, outside CI; `RECORD=--record` writes
 `runs/signoff.csv`). Results go to `build/`, which is not committed.
 
 Required tools, all on the machine's PATH: `signoff` (the sign-off command; only its SIGNOFF PASS is a sign-off),
 OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout, Python 3 with pytest, the ASAP7 platform of
-OpenROAD-flow-scripts in `$FLOW_HOME`, and rumur for `make model`.
+OpenROAD-flow-scripts in `$FLOW_HOME`, a Python with the klayout module in `PYTHON_EXE` (for the GDS comparisons of A1), and rumur for `make model`.
 
 ## Layout of the repository
 
