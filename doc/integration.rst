@@ -132,4 +132,6 @@ Revision A1
 A1 is a metal-only respin with the same outline, pins and placement. Software sees two differences: ``INT_STATUS`` bit 2
 ``UNDERRUN`` (write 1 to clear; it raises no interrupt, and ``INT_ENABLE`` bit 2 stays reserved), and a tile's first burst
 waits for four free read IDs, which the memory system does not see except as a later ARVALID. The interface document
-gives both rules.
+gives both rules. A1's views (``build/pge-a1/views``, built by ``make a1``) replace A0's at the top; its clock latencies
+are within 0.4 ps of A0's (run a1-03). A1 is not signed off: it misses setup at SS by 71.3 ps inside the block, on the
+issue decision; at TT and FF setup passes (+161.9 and +201.5 ps).

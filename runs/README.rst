@@ -150,6 +150,24 @@ Runs
      - 0
      - 0
      - 7,991
+   * - full-06
+     - f622cac, 44221f9
+     - full-05 with the clock balance stage; complete sign-off run, SIGNOFF PASS, every own check passes
+     - +13.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 7,994
+   * - a1-03
+     - 44221f9
+     - A1 on the full-06 database, SIGNOFF OPEN (slack, frozen); base-layer check fails on M1 slivers
+     - -71.3
+     - -9,714
+     - +5.1
+     - 0
+     - 0
+     - 7,994
 
 A dash means the figure does not apply to the run. Each run that decided something has its record beside this table.
 

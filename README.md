@@ -29,26 +29,26 @@ select). The outline is frozen in the locked limits: core 208.224 x 138.240 um, 
 | target (specification) | A0: measured | A1: measured | run |
 |---|---|---|---|
 | core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | setup +13.4 ps, every mode and corner | **-71.3 ps** at SS (count test on spare gates) | full-06, a1-03 |
-| hold at FF, 8 ps uncertainty | +5.1 ps | see a1-03 | full-06, a1-03 |
-| port budgets: AXI 400 ps, stream 450 ps, APB 5 ns, from the mean clock arrival | pass; port skew 19.3 ps of 50 at SS | see a1-03 | full-06 |
+| hold at FF, 8 ps uncertainty | +5.1 ps | +5.1 ps | full-06, a1-03 |
+| port budgets: AXI 400 ps, stream 450 ps, APB 5 ns, from the mean clock arrival | pass; port skew 19.3 ps of 50 at SS | pass; port skew 19.4 ps | full-06, a1-03 |
 | modes `func` and `shift` at 100 MHz, full scan, clock gating | both modes timed; 8 chains flush through the final netlist | 8 chains flush, with the 3 used spare flip-flops | full-06, a1-03 |
 | outline about 3:2, 48% starting utilization, die at most 30,301 um2 | core 208.2 x 138.2 um (1.51:1), 47.7% at floorplan, die 30,300 um2 | same outline, pins and placement | full-06 |
-| clock insertion at most 350 ps, every corner | 335.5 ps at SS, 267.7 at TT, 234.0 at FF, both modes (own check, sign-off parasitics) | see a1-03 | full-06 |
-| clock skew at most 80 ps | 75.5 ps at SS, 54.9 at TT, 48.8 at FF, both modes (own check) | see a1-03 | full-06 |
-| clock pin slew at TT at most 60 ps (sign-off limit) | 59.8 ps | see a1-03 | full-06 |
+| clock insertion at most 350 ps, every corner | 335.5 ps at SS, 267.7 at TT, 234.0 at FF, both modes (own check, sign-off parasitics) | 335.4, 267.5, 233.7 ps | full-06, a1-03 |
+| clock skew at most 80 ps | 75.5 ps at SS, 54.9 at TT, 48.8 at FF, both modes (own check) | 75.8, 55.0, 48.8 ps | full-06, a1-03 |
+| clock pin slew at TT at most 60 ps (sign-off limit) | 59.8 ps | 59.8 ps | full-06, a1-03 |
 | signals on M1 to M7, M8 and M9 for power | routing passes with signals on M2 to M7; DRC 0 markers beyond the stock rules; LVS passes | DRC, LVS, routing pass | full-06, a1-03 |
 | slew and capacitance limits | pass, worst slew 313.6 ps of 320 at SS | pass | full-06, a1-03 |
-| static IR drop within 2% per rail | 1.10% on VDD, 1.19% on VSS, at the 40 um bump sites | see a1-03 | full-06 |
-| SLVT at most 25% of cells | 8.82% | see a1-03 | full-06 |
-| spare cells within 2% of cell area in every region | spare check passes | spares record: 31 used (5 and 26), the rest left | full-06, a1-03 |
-| `bench_out_beats_per_kcycle` at least 990 | 997 | 997 (patched RTL) | full-06 |
-| `bench_tile_to_out_cycles` at most 13 | 8 | 8 | full-06 |
+| static IR drop within 2% per rail | 1.10% on VDD, 1.19% on VSS, at the 40 um bump sites | 1.07% and 1.15% | full-06, a1-03 |
+| SLVT at most 25% of cells | 8.82% | 8.82% | full-06, a1-03 |
+| spare cells within 2% of cell area in every region | spare check passes | spares record (`runs/a1-03/spares_record.txt`, from `tests/spares_record.py`): 31 used (5 and 26), the rest left | full-06, a1-03 |
+| `bench_out_beats_per_kcycle` at least 990 | 997 | 997 | full-06, a1-03 |
+| `bench_tile_to_out_cycles` at most 13 | 8 | 8 | full-06, a1-03 |
 | about 50,000 cells (estimate) | 41,014 at synthesis, so the planned size is corrected to about 41,000; 49,092 routed | 0 cells added, removed, moved or resized | full-06, a1-03 |
 | coverage 90% of lines and branches | 98.2% and 98.0% | 3 of 3 items pass | full-06 |
 | mutants: 26 of 30, and 14 of 20 in control | 30 of 30, and 19 of 20 | pass (one survivor in control, as in A0) | full-06 |
 | equivalence of the final netlist with its synthesis and with the RTL | both pass | both pass, against the patched RTL | full-06, a1-03 |
 | A1 base layers equal to A0's | | **M1 differs** by 75 V1-landing slivers; layers below M1 equal | a1-03 |
-| power in the workload window | 124.6 mW (90 mW of it in the SRAMs, typical-only models, so an estimate) | see a1-03 | full-06 |
+| power in the workload window | 124.6 mW (90 mW of it in the SRAMs, typical-only models, so an estimate) | 107.8 mW on A1's workload run | full-06, a1-03 |
 
 ## Status
 
