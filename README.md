@@ -72,6 +72,10 @@ Open:
   issue 8 asked for; the repair rounds after it take back the 30 ps that routing costs.
 - One mutant survives in control logic (`runs/function-01.rst`); it is implied by the term beside it, so no test can
   reach it.
+- full-06 has not been rebuilt in one `make signoff` from an empty build folder at one commit: its stages up to the
+  slew round are full-05's (clean clone, empty folder), carried over because their inputs are unchanged by content.
+- The clock network walk stands in three scripts (`flow/clock_report.tcl`, `flow/eco_clock.tcl` and the own check
+  `tests/clock_check.tcl`).
 - Release 1.0 is not declared, since A1 is not signed off.
 
 ## Building and testing
