@@ -206,10 +206,100 @@ were seen to fail on A0 and on four broken copies of the patch. No timing, equiv
      - None needed.
      - ``first_tile`` of the A1 bench (1, 2 and 3 credits free), Murphi ``fill_a1`` and ``xpose_a1``
 
-The patch changed after this review, and the changed version has not been reviewed again: run a1-01 showed that
-``out_ready``, which arrives 450 ps into the cycle, cannot reach the sticky flag through spare gates in the same cycle,
-so the underrun term is now registered beside the output register (a third spare flip-flop, without reset) and the
-flag takes it one cycle later. The interface document says so. The A1 bench passes on the changed patch (16 of 16
-runs, ``signoff run signoff/pge_a1.toml --only design,bench``); A6's same-cycle case now reads "a set in the cycle of
-the clearing write or the cycle before it wins", and A5's reset argument gains the registered term, which holds 0 from
-the second reset cycle on. Neither has a bench run of its own.
+The patch changed after this review: run a1-01 showed that ``out_ready``, which arrives 450 ps into the cycle, cannot
+reach the sticky flag through spare gates in the same cycle, so the underrun term is now registered beside the output
+register (a third spare flip-flop, without reset) and the flag takes it one cycle later. The interface document says so,
+and the changed patch was reviewed again (below).
+
+Second review of the A1 patch
+-----------------------------
+
+The changed patch (as of commit eabc9e4) was reviewed against the interface document, the plan's A1 section and the A0
+RTL that it touches, without the earlier review, the run records or the A1 testbench. The cases were worked by hand and
+then run on a separate port-driven Icarus simulation that is not part of the repository: a per-cycle model of the
+``UNDERRUN`` rule written from the interface text was compared with the flag in every ``clk`` cycle, and the credit rule
+was checked at the AR port. It took 72 late-tile runs, 19 named cases and 36 random and multi-pass cases on A1 (all
+passed, output data and AR order equal to A0's), 7 broken copies of the patch (5 caught, the other 2 are the margin of
+B4) and a latency scan of 16-tile passes. The ECO netlist, gate-level and four-state behaviour, scan shift, out-of-order
+return with late tiles and read errors together with ``UNDERRUN`` were not part of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - item
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - B1
+     - A gap in cycle g: the registered term is set in g+1 and the flag from g+2. Start from idle with the sink ready,
+       one-cycle gap, tile k+1 late by 1 to 24 cycles (k = 1, 2), ``out_ready`` low for 3 to 40 cycles, multi-pass walks.
+     - OK
+     - The flag matched the rule in every cycle of every run.
+     - ``backpressure`` and ``workload`` of the A1 bench, at the ``INT_STATUS`` reads (4 cycles of tolerance). The exact
+       set cycle is not covered.
+   * - B2
+     - Write of 1 to clear in cycle c against a gap in c-3 to c+1.
+     - OK
+     - A gap in c-1 or c leaves the bit set, an earlier one is cleared, as the interface says. No APB read can see the
+       single clear cycle that a gap in c leaves.
+     - not covered (the A1 bench treats the bit as unknown near a clear)
+   * - B3
+     - Resets: the registered term has no reset. Core reset mid-run with the flag set, core reset one cycle after the
+       term rose, both resets, APB reset alone, power-up with ``out_ready`` unknown.
+     - OK
+     - The flag is 0 from the first reset cycle, the term from the third. Nothing is left when the core leaves reset
+       about 30 cycles later. An APB reset alone keeps the bit.
+     - ``core_reset``, ``apb_reset``, ``both_resets`` of the A1 bench; the reset between term and flag and power-up X
+       are not covered
+   * - B4
+     - End of the start-up pause: the window closes when beat 3 of the second tile's strip 0 has left the staging.
+     - OK
+     - The window closes two cycles after the second tile's first beat is offered. Broken copies that close on beat 1 or
+       2 pass, one that closes on beat 0 sets the bit in every pause: two cycles of margin.
+     - ``workload`` and the ``INT_STATUS`` check after every walk; the margin is not covered
+   * - B5
+     - The run's last beat: ``drained`` and ``out_valid`` come from the same output register.
+     - OK
+     - No set after the last beat, also with ``out_ready`` low over it.
+     - the ``INT_STATUS`` check after every walk of the A1 bench
+   * - B6
+     - A gap inside a run's first tile would not set the bit, since the window spans that tile.
+     - OK
+     - A0 gave no such gap in any run, which the plan states.
+     - not covered
+   * - B7
+     - Four-credit rule with 1, 2, 3 and 4 credits free, latency 20 to 200, deadlock.
+     - OK
+     - Held at 1 to 3, issued at exactly 4, at most 28 other bursts outstanding. No deadlock, since a held gather blocks
+       only the queue behind it.
+     - ``first_tile`` of the A1 bench and its memory model's check on every first burst
+   * - B8
+     - Throughput near the latency limit: the rule holds back three credits of four beats each.
+     - medium
+     - A1 keeps the full rate only up to about 110 cycles of read latency, where the interface gave 120 for both
+       revisions; above it every tile leaves a gap and ``UNDERRUN`` sets. The 990 figure at 100 cycles is still met.
+     - the interface now gives A1's limit; the A1 bench's ``workload`` run repeats its pass at 108
+       and 120 cycles (997 and 960 beats per 1000 cycles, the second checked to stay below 990)
+   * - B9
+     - Clocking, scan and X of the three new flip-flops, which have no enable and no reset.
+     - OK
+     - Hold and reset sit in the D logic, X is gone by the third reset cycle. The netlist side was not part of the review.
+     - the four-state run and scan flush on the A1 database in the A1 sign-off
+   * - B10
+     - Status read path and ``irq``.
+     - OK
+     - Bit 2 takes the existing ``acknowledge_data`` crossing, ``INT_ENABLE`` bit 2 reads 0, ``irq`` ignores the bit.
+     - ``registers`` and ``backpressure`` of the A1 bench
+   * - B11
+     - Flip-flop count of change 2 in the plan's gate estimate.
+     - low
+     - The estimate said two flip-flops, the patch uses three (window, registered term, sticky bit). A2 above gave the
+       same count.
+     - plan corrected
+   * - B12
+     - Reset cycle from which the registered term is 0.
+     - low
+     - The plan and the patch's comment said the second reset cycle. It is the third, which does not change the function.
+     - plan and patch comment corrected

@@ -267,7 +267,8 @@ its RLAST beat has been accepted.
 
 In revision A1, the first burst of each tile (nozzle 0) is issued only when at least four IDs are free, and every other
 burst when one is, as in A0. An ID counts as free from the second cycle after its RLAST beat is accepted, so when a tile's
-first burst is presented on AR at most 28 other bursts are outstanding. The order of the bursts does not change.
+first burst is presented on AR at most 28 other bursts are outstanding. The order of the bursts does not change, but the
+rule shortens the read latency that the engine covers at full rate (see below).
 
 An error response (RRESP not OKAY) on any beat sets ``INT_STATUS.RD_ERR``. The beat is placed as if it were good, so the
 pass completes with whatever data was returned.
@@ -298,6 +299,10 @@ one input beat and gives one output beat every cycle. Two figures are defined fo
   Over the tiles that complete without contention, the largest number of cycles from the handshake of a tile's last R beat
   to the handshake of the tile's first output beat. At most 13. A tile completes without contention when the staging
   array is empty and the sink ready through the 16 cycles before its last R beat.
+
+In revision A1 a tile's first burst waits for four free IDs, so the full rate holds up to a read latency of about 110
+cycles. The A1 testbench's ``workload`` run repeats its pass of 23 tiles at 108 and at 120 cycles and gives 997 and 960
+output beats per 1000 cycles. Above that range the output waits for each tile in turn, which sets ``UNDERRUN``.
 
 After the first tile of a run from idle the output pauses once, for about 16 cycles, because the second tile's first strip
 must be read from the tile buffer. A run is the time from a start to the moment the engine is idle again.

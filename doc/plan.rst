@@ -485,7 +485,7 @@ the reset sets ``dp_idle``.
 
 ``out_ready`` arrives 450 ps into the cycle at the east pins, so the set term is registered on a spare flip-flop beside
 the output register (``underrun`` in ``pge_datapath``, without reset: in reset the datapath is idle and the window
-open, so it holds 0 from the second reset cycle on). The sticky bit is a third spare flip-flop, ``underrun_flag`` in
+open, so it holds 0 from the third reset cycle on). The sticky bit is a third spare flip-flop, ``underrun_flag`` in
 ``u_bridge``, with ``next = !rst & (underrun | (underrun_flag & !(status_clear & data[2])))``, so the bit reads set from
 the second cycle after the gap. It is read through the existing status path: in the decode state ``register_value[2]``
 goes to ``acknowledge_data[2]``, whose A0 D logic gives 0 in that state, so one AO22 adds the bit. ``INT_ENABLE`` and the
@@ -517,10 +517,13 @@ on the routed database replaces these figures.
      - start-up window: close term and D logic
      - 2 NOR2, 1 NAND2, 1 AOI22: 4 gates and 1 flip-flop
    * - 2
+     - set term, registered beside the output register
+     - 1 flip-flop
+   * - 2
      - set term, hold and reset of the sticky bit
      - 1 inverter, 2 NOR2, 2 NAND2, 1 AO22: 6 gates and 1 flip-flop
    * - 2
      - read through ``acknowledge_data[2]``
      - 1 NAND2, 1 NOR2, 1 AO22: 3 gates
 
-Change 1 therefore takes about 6 gates and change 2 about 13 gates and two flip-flops, both well under the limit of 30.
+Change 1 therefore takes about 6 gates and change 2 about 13 gates and three flip-flops, both well under the limit of 30.

@@ -112,7 +112,7 @@ index 47d1f17..e2e080c 100644
 +  // beats or gathers (drained low), outside the start-up window of the transpose (startup_window). out_ready
 +  // arrives late in the cycle from the east pins, so the term is registered here, beside the output register,
 +  // and the sticky flag in the bridge takes it one cycle later. The register has no reset: in reset the datapath
-+  // is idle and the window open, so it holds 0 from the second reset cycle on, and the flag is held clear by the
++  // is idle and the window open, so it holds 0 from the third reset cycle on, and the flag is held clear by the
 +  // reset itself.
 +  always_ff @(posedge clk) begin
 +    underrun <= out_ready && !out_valid && !drained && !startup_window;

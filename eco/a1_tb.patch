@@ -159,7 +159,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
    // Tests
  
    task automatic test_workload();
-@@ -791,6 +871,8 @@
+@@ -791,11 +871,39 @@
      $display("FIGURE workload_start_ns %0d", int'(start_time));
      $display("FIGURE workload_end_ns %0d", int'(sink.last_beat_time));
      $display("workload: %0d beats over %0d cycles, %0d uncontended tiles", sink.beats_total, span, uncontended_tiles);
@@ -168,7 +168,38 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      if (beats_per_kcycle < BEATS_PER_KCYCLE_GOAL)
        fail($sformatf("%0d output beats per 1000 cycles, at least %0d required", beats_per_kcycle,
                       BEATS_PER_KCYCLE_GOAL));
-@@ -831,6 +913,117 @@
+     if (uncontended_tiles == 0)
+       fail("no tile of the workload completed without contention");
++    latency_pass(108, 1);
++    latency_pass(120, 0);
++  endtask
++
++  // The workload pass again at a longer read latency, with the rate expected at or below the goal. A tile's
++  // first gather waits for four free credits, so A1 loses rate at a shorter latency than A0.
++  task automatic latency_pass(int latency, bit full_rate);
++    longint beats_before;
++    longint span;
++    int beats_per_kcycle;
++    memory.configure(latency, latency, 100, IN_ORDER, 0, 0, 0);
++    beats_before = sink.beats_total;
++    sink.first_beat_cycle = -1;
++    run_walk(0);
++    finish_walk();
++    span = sink.last_beat_cycle - sink.first_beat_cycle + 1;
++    beats_per_kcycle = int'((sink.beats_total - beats_before) * 1000 / span);
++    $display("FIGURE out_beats_per_kcycle_at_latency_%0d %0d", latency, beats_per_kcycle);
++    $display("workload at %0d cycles of read latency: %0d beats over %0d cycles", latency, sink.beats_total - beats_before,
++             span);
++    if (full_rate && beats_per_kcycle < BEATS_PER_KCYCLE_GOAL)
++      fail($sformatf("%0d output beats per 1000 cycles at %0d cycles of latency, at least %0d expected", beats_per_kcycle,
++                     latency, BEATS_PER_KCYCLE_GOAL));
++    if (!full_rate && beats_per_kcycle >= BEATS_PER_KCYCLE_GOAL)
++      fail($sformatf("%0d output beats per 1000 cycles at %0d cycles of latency, below %0d expected", beats_per_kcycle,
++                     latency, BEATS_PER_KCYCLE_GOAL));
+   endtask
+ 
+   task automatic test_random();
+@@ -831,6 +939,117 @@
        fail("random traffic reached no error response, interleaving or reordering");
    endtask
  
@@ -286,7 +317,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
    task automatic test_first_tile();
      descriptor_t d;
      load_mask_bank(0);
-@@ -855,6 +1048,8 @@
+@@ -855,6 +1074,8 @@
      write_descriptor(5, d);
      run_walk(5);
      finish_walk();
@@ -295,7 +326,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
    endtask
  
    // Tiles A, B, C: one burst of B is held until C's first beat, and C waits until A has left
-@@ -1046,6 +1241,29 @@
+@@ -1046,6 +1267,29 @@
        finish_walk();
      end
  
@@ -325,7 +356,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      // A long core reset: ID still answers, core-side accesses are refused and have no effect
      write_list(60, 32'h0f1e_2d3c);
      begin
-@@ -1086,12 +1304,21 @@
+@@ -1086,12 +1330,21 @@
      wait_idle();
      set_enable(2'b01);
      check_irq(1'b1);
@@ -347,7 +378,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
        write = round != 1;
        address = round == 2 ? INT_ENABLE_ADDRESS : mask_address(2, 7, round % 4);
        new_value = round == 2 ? 32'h3 : random_word();
-@@ -1107,8 +1334,8 @@
+@@ -1107,8 +1360,8 @@
            apb_reset_pulse(reset_length);
          end
        join
@@ -358,7 +389,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
        check_irq(1'b1);
        read_value(address, value, error);
        if (error)
-@@ -1185,6 +1412,34 @@
+@@ -1185,6 +1438,34 @@
        finish_walk();
      end
  
@@ -393,7 +424,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      // rst_n in each clk cycle of one pass-list write
      write_list(100, 32'h1234_5678);
      setup_to_done = apb.done_time - apb.setup_time;
-@@ -1293,7 +1548,7 @@
+@@ -1293,7 +1574,7 @@
      if (!error)
        sink.mask_shadow[3][17][95:64] = bank3_word[95:64];
      $display("registers: write to bank 3 early in the walk %s", error ? "refused" : "accepted");
@@ -402,7 +433,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      check_status_busy(started);
      if (!started)
        fail("STATUS.BUSY clear during a walk");
-@@ -1329,13 +1584,13 @@
+@@ -1329,13 +1610,13 @@
      run_walk(1);
      wait_idle();
      check_irq(1'b0);
@@ -418,7 +449,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      check_irq(1'b1);
      set_enable(2'b00);
      check_irq(1'b0);
-@@ -1352,10 +1607,10 @@
+@@ -1352,10 +1633,10 @@
        fail($sformatf("bench error: %0d error responses returned, 3 chosen", memory.error_beats - error_beats_cleared));
      check_irq(1'b1);
      write_expect(INT_STATUS_ADDRESS, 32'h1, 1'b0);
@@ -431,7 +462,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      check_irq(1'b0);
  
      // START written as BUSY falls; every refused one must leave the walk alone
-@@ -1370,6 +1625,145 @@
+@@ -1370,6 +1651,145 @@
      finish_walk();
    endtask
  
@@ -577,7 +608,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
    task automatic test_backpressure();
      descriptor_t d;
      int beats [15];
-@@ -1396,6 +1790,12 @@
+@@ -1396,6 +1816,12 @@
      run_walk(4);
      finish_walk();
      $display("backpressure: %0d cycles with out_ready low", sink.stall_cycles_total);
