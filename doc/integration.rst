@@ -34,8 +34,9 @@ Clocks and resets
 
 ``clk`` runs at 1.0 GHz from the memory controller's divider and enters at the northwest corner. The block's own tree
 reaches every register within 350 ps of the pin, with at most 80 ps of skew, so the chip-level tree should balance the
-block as one sink at its ``clk`` pin. The latencies to use at the top are those of the routed block (run full-06, the
-own clock check on the sign-off command's parasitics, and the command's mean arrival at the port registers):
+block as one sink at its ``clk`` pin. The latencies to use at the top are those of the routed block (run full-07,
+release 1.0: the own clock check on the sign-off command's parasitics, and the command's mean arrival at the port
+registers):
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +86,7 @@ Power
 The block has one supply pair, VDD and VSS. Its grid ends in a mesh on M8 and M9. The package bumps above the block are
 expected on a 40 um pitch for each rail. The block's IR-drop analysis feeds each rail at every bump site of that pitch, on
 the M9 straps under the bump, so a chip that places the bumps further apart must repeat the analysis. The block's static
-drop is held to 2% of the supply at its own feed points, and it is 1.10% on VDD and 1.19% on VSS in run full-06, with
+drop is held to 2% of the supply at its own feed points, and it is 1.10% on VDD and 1.19% on VSS in run full-07, with
 the SRAMs taken at the plan's fixed power (5, 3 and 1 mW). The chip's own drop from bump to pad comes on top, so the chip
 budget must leave room for it.
 
@@ -131,7 +132,8 @@ Revision A1
 
 A1 is a metal-only respin with the same outline, pins and placement. Software sees two differences: ``INT_STATUS`` bit 2
 ``UNDERRUN`` (write 1 to clear; it raises no interrupt, and ``INT_ENABLE`` bit 2 stays reserved), and a tile's first burst
-waits for four free read IDs, which the memory system does not see except as a later ARVALID. The interface document
+waits for four free read IDs, which the memory system does not see except as a later ARVALID. Because of that rule A1
+keeps the full rate only up to a read latency of about 110 cycles, against about 120 for A0. The interface document
 gives both rules. A1's views (``build/pge-a1/views``, built by ``make a1``) replace A0's at the top; its clock latencies
-are within 0.4 ps of A0's (run a1-03). A1 is not signed off: it misses setup at SS by 71.3 ps inside the block, on the
+are within 0.4 ps of A0's (run a1-04). A1 is not signed off: it misses setup at SS by 71.3 ps inside the block, on the
 issue decision; at TT and FF setup passes (+161.9 and +201.5 ps).

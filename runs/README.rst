@@ -168,6 +168,25 @@ Runs
      - 0
      - 0
      - 7,994
+   * - full-07
+     - eabc9e4
+     - release 1.0: one ``make signoff`` from an empty build folder; SIGNOFF PASS, ``--release`` PASS, every own check
+       passes; databases equal to full-05's and full-06's
+     - +13.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 7,994
+   * - a1-04
+     - eabc9e4
+     - A1 in the release run, SIGNOFF OPEN (slack, frozen), ``--release`` FAIL; base-layer check fails on M1 slivers
+     - -71.3
+     - -9,714
+     - +5.1
+     - 0
+     - 0
+     - 7,994
 
 A dash means the figure does not apply to the run. Each run that decided something has its record beside this table.
 
