@@ -171,7 +171,7 @@ Runs
    * - full-07
      - eabc9e4
      - release 1.0: one ``make signoff`` from an empty build folder; SIGNOFF PASS, ``--release`` PASS, every own check
-       passes; databases equal to full-05's and full-06's
+       passes; placed, routed and final databases equal to full-05's and full-06's
      - +13.4
      - 0
      - +5.1

@@ -2,8 +2,8 @@ a1-04: A1 in the release run
 ============================
 
 The A1 half of ``make signoff RECORD=--record THREADS=8`` at eabc9e4 (run full-07, from an empty build folder): ``make
-a1`` on full-07's final database, then ``make a1-signoff``. full-07's database is byte for byte full-06's, and the
-planner, the ECO and every A1 figure repeat a1-03.
+a1`` on full-07's final database, then ``make a1-signoff``. full-07's final database is byte for byte full-06's, and
+the planner's choices and every A1 figure repeat a1-03.
 
 Changes and routing
 -------------------

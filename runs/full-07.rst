@@ -30,8 +30,8 @@ Flow
    * - final database and GDS
      - 3:21
 
-Every database of the flow repeats the earlier runs exactly at 8 threads: ``4_place.odb`` and ``6_2_droute.odb`` have
-the same MD5 sums as full-05's, and ``6_final.odb`` the same as full-06's (``afc29bb1...``). The GDS differs only in
+The flow repeated the earlier runs exactly at 8 threads: ``4_place.odb`` and ``6_2_droute.odb`` have the same MD5 sums
+as full-05's, and ``6_final.odb`` the same as full-06's (``afc29bb1...``); the other databases were not compared. The GDS differs only in
 its header dates. So full-06's figures and its clock balance table hold for this run, and the sign-off below repeats
 them.
 

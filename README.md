@@ -25,8 +25,9 @@ bench check of it (68c8fe3), and these records; none of them changes a database.
 
 ## Targets and results
 
-Figures name the run that made them; records are in `runs/`. Every database of full-07 is byte for byte that of full-06
-(and, up to detailed routing, of full-05), so full-06's records also describe the release layout.
+Figures name the run that made them; records are in `runs/`. The placed and routed databases of full-07 are byte for
+byte those of full-05, and its final database that of full-06 (MD5), so full-06's records also describe the release
+layout.
 
 RTL freeze: commit a583c22, with later changes to the staging's column select (ae687ed, then 32769a7: one registered
 select). The outline is frozen in the locked limits: core 208.224 x 138.240 um, die 212.544 x 142.560 um (30,300 um2).
