@@ -82,7 +82,7 @@ Open:
 - Clock-pin slew at TT (59.8 ps of 60), worst signal slew (313.6 of 320 ps) and hold (+5.1 ps) pass with little margin.
 - Global route still ends slightly negative (-4.7 ps in full-05 and full-07), so detailed routing starts without setup
   margin; the repair rounds after it take back the 30 ps that routing costs.
-- CI (`make ci`) takes about 29 minutes, over its 20-minute aim: placement repair runs all its passes against a path
+- CI (`make ci`) takes 29 to 34 minutes, over its 20-minute aim: placement repair runs all its passes against a path
   that it cannot fix under the scaled wire estimate (-152 ps at the tile banks' address pins).
 - One mutant survives in control logic (`runs/function-01.rst`); it is implied by the term beside it, so no test can
   reach it.
