@@ -303,3 +303,90 @@ return with late tiles and read errors together with ``UNDERRUN`` were not part 
      - low
      - The plan and the patch's comment said the second reset cycle. It is the third, which does not change the function.
      - plan and patch comment corrected
+
+Third review of the A1 patch
+----------------------------
+
+Change 1 was rebuilt after run a1-04 so that the four-credit test reads a register, ``credit_upper``, loaded every cycle
+from ``|credit_count_next[5:2]``. That version of the patch was reviewed against the statement of work, the plan, the
+interface document and the A0 RTL that it touches, without the earlier reviews, the run records or the testbench. The
+cases were worked by hand and then proved with SymbiYosys on ``pge_fill`` alone, from any start and with no reset
+assumed, in a scratch copy that is not part of the repository: ``credit_upper`` equals ``|credit_count[5:2]`` after
+every clock edge (PDR), and the issue term equals ``first ? |credit_count[5:2] : |credit_count``. Two broken copies
+(the reset term of ``credit_count_next`` removed, the constant 32 changed to 0) and one with the register loaded only
+on ``issue`` fail the proof, as they should. No bench, gate-level, four-state, scan or timing run was part of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - item
+     - case
+     - severity
+     - outcome
+     - covered by
+   * - C1
+     - ``credit_upper`` against the count: reset, the cycle reset ends, a one-cycle reset, reset in mid-traffic, an issue
+       together with a credit return (3-1+1, 4-1, 3+1).
+     - OK
+     - Both registers load the same next value on every edge, so they agree without any reset or earlier state.
+     - the proof above; ``first_tile`` of the A1 bench
+   * - C2
+     - The rule shows only when a first gather meets one to three free credits, which the 100-cycle workload never does.
+     - medium
+     - A directed run is needed for mutants such as the select stuck at the A0 rule.
+     - ``first_tile`` of the A1 bench (held at one to three, issued at four, at most 28 outstanding), on the RTL and in
+       gatesim on the A1 netlist
+   * - C3
+     - The interface states the rule as a necessary condition only, so a copy that waits for eight credits meets it.
+     - medium
+     - Such a copy fails ``first_tile``, which checks that the gather issues when the fourth credit returns.
+     - ``first_tile`` of the A1 bench
+   * - C4
+     - The reset term of ``credit_count_next`` changes no output: after reset the queue is empty, so the decision does
+       not read ``credit_upper`` before its first normal load.
+     - low
+     - Mutants of the term and of the constant 32 are equivalent. The term stays, because the spare flip-flop's D comes
+       from the count registers' D pins, which hold the reset.
+     - the mutant draw of the A1 sign-off; a survivor there is listed with this reason
+   * - C5
+     - The spare flip-flop must load on every ``clk`` edge. One gated by ``issue`` keeps its power-up value after reset
+       and can deadlock a waiting first gather.
+     - medium
+     - The planner refuses a count register or spare flip-flop that is not on an ungated ``clk`` leaf.
+     - ``flow/scripts/a1_plan.py``; ``tests/spares_record.py`` (used spare flip-flops on ungated leaves, with its planted
+       fault)
+   * - C6
+     - Timing: the spare's D is two gates and a route after the count registers' D, the loop's latest point.
+     - medium
+     - The count registers' D pins had about 305 ps to spare at SS in full-07.
+     - A1 sign-off timing at SS and FF
+   * - C7
+     - The D logic is right only if the count registers' D pins carry the count in true polarity.
+     - medium
+     - A flip-flop's D is its next state by definition, and the planner checks the D logic on the four D nets. The
+       decision takes QN, ``credit_count[5:2] == 0``, into an AO22 as an OR term.
+     - the planner's cone check; equivalence of the A1 netlist with the patched RTL
+   * - C8
+     - A decision built as ``|count & (!first | credit_upper)`` differs from the RTL's multiplexer in an unreachable state
+       (count 0, ``credit_upper`` 1), which register-matched equivalence would report.
+     - low
+     - The RTL now states the term in that form, which equals the rule in every reachable state and is what the spare
+       mapping builds.
+     - equivalence of the A1 netlist with the patched RTL
+   * - C9
+     - Scan: after a scan load ``credit_upper`` may disagree with the count until the next functional edge, and the count
+       with ``credit_free`` until a reset.
+     - low
+     - A core reset is needed after scan test before functional use, as for every other register.
+     - the integration notes; scan flush on the A1 database
+   * - C10
+     - Four-state: ``credit_upper`` is known from the first reset edge, since the reset term forces the next count.
+     - OK
+     - No unknown control output is added.
+     - the four-state check on the patched RTL
+   * - C11
+     - Change 2.
+     - OK
+     - Its hunks are unchanged.
+     - none needed

@@ -95,8 +95,9 @@ Test
 
 Full scan covers both clock domains in separate chains: seven chains on ``clk`` and one on ``pclk``, each with its own
 ``scan_in`` and ``scan_out`` bit. Shift runs at 100 MHz with ``scan_en`` and ``test_mode`` high. In ``test_mode`` both reset
-synchronizers are bypassed, so the reset pins act on the registers directly during capture. Spare cells sit on a grid in
-every region for metal-only changes.
+synchronizers are bypassed, so the reset pins act on the registers directly during capture. A scan load leaves the
+registers in any state, so both resets must be applied after scan test and before functional use. Spare cells sit on a
+grid in every region for metal-only changes.
 
 Hand-off views
 --------------

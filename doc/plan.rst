@@ -423,30 +423,39 @@ Four-credit rule
 
 A tile's first gather issues only when at least four credits are free, and every other gather when one is. In
 ``pge_fill`` the credit term of the issue decision, ``|credit_count``, becomes
-``queue_head.first ? |credit_count[5:2] : |credit_count``. The decision is
+``|credit_count & (!queue_head.first | credit_upper)``, where ``credit_upper`` is a new register that loads
+``|credit_count_next[5:2]`` in every cycle, reset cycles included. It therefore equals ``|credit_count[5:2]`` from the
+first clock edge of reset on, and since it implies a nonzero count the term equals the rule
+``first ? |credit_count[5:2] : |credit_count`` in every reachable state. The decision is
 
 ``issue = queue_head_valid & credit_available & ar_space & (!first | group_free)``
 
 and two of its terms are read nowhere else in the RTL: ``group_free`` (the allocated group is idle or full) and
 ``ar_space`` (a register whose own next state reads it through ``issue``). A1's decision is A0's with either term
-replaced: ``group_free`` by ``group_free & |credit_count[5:2]``, since ``(!first | g) & (!first | s)`` is
-``!first | (g & s)``, or ``ar_space`` by ``ar_space & (!first | |credit_count[5:2])``. Every next-state function of the
-A0 netlist then becomes its A1 function once every functional load of the replaced term reads the new one, whatever
-shape synthesis gave the rest of the decision.
+replaced: ``group_free`` by ``group_free & credit_upper``, since ``(!first | g) & (!first | s)`` is
+``!first | (g & s)``, or ``ar_space`` by ``ar_space & (!first | credit_upper)``. Every next-state function of the A0
+netlist then becomes its A1 function once every functional load of the replaced term reads the new one, whatever shape
+synthesis gave the rest of the decision.
 
-The first attempt (run a1-01) instead moved the loads of A0's ``credit_count == 0`` net, which synthesis shares with the
-credit count's own update: the count changed too, the workload stalled on the netlist, and equivalence failed on 31
-registers. It also put the first flag, the decision's latest input, in series with the new gates on spares 10 to 25 um
-away, for -158.5 ps.
+The count test is a register of its own because the decision is the block's critical loop. Built from the count
+itself (runs a1-02 to a1-04), two levels of x1 spare gates and about 27 um of wire stood between the count registers
+and the decision, and setup missed by 71.3 ps at SS. The count registers' D pins had about 305 ps to spare in full-07,
+so the two levels now sit on that side, in front of the spare flip-flop, and the decision reads the flip-flop's QN
+through one AO22. The first attempt (run a1-01) instead moved the loads of A0's ``credit_count == 0`` net, which
+synthesis shares with the credit count's own update: the count changed too, the workload stalled on the netlist, and
+equivalence failed on 31 registers. It also put the first flag, the decision's latest input, in series with the new
+gates on spares 10 to 25 um away, for -158.5 ps.
 
-As built, ``flow/scripts/a1_plan.py`` takes the first form. Synthesis folds ``group_free`` into the gates that read the
-first flag (an AO211 or OA211 of the flag and the group registers' terms), so the count test goes into those gates'
-group inputs: two NAND2 give ``|credit_count[5:4]`` and ``|credit_count[3:2]``, and an AO22 (or a NOR2 and an AO22 for an
-input of the other polarity) ANDs their OR into each such input. The first flag keeps its A0 path, and the count
-registers, which are early, meet two new gates. The second form, on ``ar_space``, is the fallback, and also the
-reference of the planner's check: the whole cone that ``ar_space`` reaches (flip-flop, clock-gate and SRAM inputs and
-ports, about 500 ends) is evaluated on 4,096 random patterns of its 560 to 630 leaves, before the pins are moved and
-after, and must equal A0 with ``ar_space`` replaced. A planted fault (one pin left on its A0 net) fails it.
+As built, ``flow/scripts/a1_plan.py`` takes the first form. Two NOR2 and a NAND2 form ``|D[5:2]`` from the D pins of the
+count registers, whose true polarity is the next count, and feed a spare flip-flop on an ungated ``clk`` leaf, as are
+the count registers (the planner checks both). Its QN is ``credit_count[5:2] == 0``. Synthesis folds ``group_free``
+into the gates that read the first flag (an AO211 or OA211 of the flag and the group registers' terms), so an AO22 ORs
+the QN into each such group input of the other polarity, or ANDs its inverse into an input of the same polarity. The
+first flag keeps its A0 path. The second form, on ``ar_space``, is the fallback, and also the reference of the
+planner's check: the whole cone that ``ar_space`` reaches (flip-flop, clock-gate and SRAM inputs and ports, about 500
+ends) is evaluated on 4,096 random patterns of its 560 to 630 leaves, before the pins are moved and after, with the
+flip-flop's QN taken as ``credit_count[5:2] == 0``, and must equal A0 with ``ar_space`` replaced. A planted fault (one
+pin left on its A0 net) fails it. The D logic is checked on its own, on every pattern of the four D pins.
 
 Underrun status
 ~~~~~~~~~~~~~~~
@@ -497,6 +506,31 @@ and the flag across the block on x1 spares, and missed the slew limit by up to 1
 An earlier definition (the next tile not yet complete) set the bit on every start and missed gaps of up to 16 cycles,
 because a tile can be complete while its first strip is still being read (second review, case 3).
 
+Routing the changes
+~~~~~~~~~~~~~~~~~~~
+
+``flow/a1_eco.tcl`` reads A0's routed database, connects the spare pins as the plan says, removes the wires of every
+touched net (a net that gained a pin, lost one, or is new) and routes them again on M2 to M7 with every other net free
+to the router. No cell is added, moved or resized, and no M1 wire is drawn, but each landing of a route on a pin is a
+VIA12 whose M1 enclosure (18 by 22 nm) becomes part of the M1 mask. About a third of A0's landings reach past the pin
+that they land on, since the router accepts any access point whose via is legal, and such an enclosure adds a small
+sliver of M1 beyond the pin. A rerouted net that lands elsewhere therefore removes A0's sliver, or adds one of its own,
+and either changes M1 (73 slivers in run a1-04).
+
+To keep M1 as it is, the cells on touched nets are routed on copies of their masters (``flow/scripts/a1_landing.py``).
+In a cell's copy, a pin on a touched net that A0 lands on past its end keeps only a piece of 42 nm around A0's via, on
+that via's M2 track, so that the new route lands exactly where A0 did. Every other pin on a touched net is cut back at
+both ends by the enclosure, so that any via on it stays inside the real pin. A0's landings that lie inside their pins
+may move, since that leaves the M1 mask unchanged. Pins on other nets keep their shape, because their A0 wires stay
+and a shortened pin under an existing via looks like a spacing error to the router. The copies carry a pins-only
+Liberty view, so that the timing graph can follow the master swap, and the cells return to the kit's masters when the
+route is done.
+
+The router's pin-access search finds no access point on a piece of pin below M1's minimum area (0.000666 um2), and it
+rejects a cell whose pins A0 had landed side by side on one M2 track of the same net (a spare's tied inputs), because
+it gives every pin its own via as if the pins were on different nets. That is why only landings past a pin are held, and
+why the pieces are 42 nm long. Nets that the router moves on its own, beside the touched ones, are not held.
+
 Gate estimate
 ~~~~~~~~~~~~~
 
@@ -511,8 +545,8 @@ on the routed database replaces these figures.
      - part
      - cells (estimate)
    * - 1
-     - ``|credit_count[5:2]``, ``|credit_count[1:0]`` held off by the first flag, and their OR
-     - 4 NOR2, 1 NAND2, 1 AO22: 6 gates
+     - ``|credit_count_next[5:2]`` into ``credit_upper``, and its OR into the decision's group input
+     - 2 NOR2, 1 NAND2, 1 AO22: 4 gates and 1 flip-flop
    * - 2
      - start-up window: close term and D logic
      - 2 NOR2, 1 NAND2, 1 AOI22: 4 gates and 1 flip-flop
@@ -526,4 +560,5 @@ on the routed database replaces these figures.
      - read through ``acknowledge_data[2]``
      - 1 NAND2, 1 NOR2, 1 AO22: 3 gates
 
-Change 1 therefore takes about 6 gates and change 2 about 13 gates and three flip-flops, both well under the limit of 30.
+Change 1 therefore takes about 4 gates and one flip-flop and change 2 about 13 gates and three flip-flops, both well
+under the limit of 30.

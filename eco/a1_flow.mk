@@ -31,7 +31,8 @@ $(A1_STAMPS)/synth.sha: a1-sources FORCE
 
 $(A1_STAMPS)/eco.sha: $(A1_BASE)/6_final.odb FORCE
 	$(call hash_inputs,$< $(A1_BASE)/scan_chains.json flow/setup.tcl flow/report.tcl flow/a1_eco.tcl flow/a1_final.tcl \
-	  flow/scripts/a1_logic.py flow/scripts/a1_plan.py flow/scripts/a1_compare.py flow/scripts/stream_gds.py \
+	  flow/scripts/a1_logic.py flow/scripts/a1_plan.py flow/scripts/a1_landing.py flow/scripts/a1_compare.py \
+	  flow/scripts/stream_gds.py \
 	  constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(A1_HOLD_NETS))
 
 $(A1_STAMPS)/views.sha: $(A1_BUILD)/6_final.gds FORCE
@@ -52,12 +53,17 @@ $(A1_BUILD)/6_final.gds: $(A1_STAMPS)/eco.sha
 	cp $(A1_BASE)/scan_chains.json $(A1_BUILD)/scan_chains.json
 	$(call step,a1_1_plan,$(PYROAD) flow/scripts/a1_plan.py --input $(A1_BASE)/6_final.odb --platform $(PLATFORM_DIR) \
 	  --plan $(A1_BUILD)/a1_plan.tsv --report $(A1_REPORTS)/a1_eco.txt)
-	$(call step,a1_2_route,$(A1_ENV) A0_DATABASE=$(A1_BASE)/6_final.odb A1_PLAN=$(A1_BUILD)/a1_plan.tsv A1_HOLD_NETS=$(A1_HOLD_NETS) \
-	  $(OPENROAD) flow/a1_eco.tcl)
-	$(call step,a1_3_compare,$(PYROAD) flow/scripts/a1_compare.py --before $(A1_BASE)/6_final.odb --plan $(A1_BUILD)/a1_plan.tsv \
+	$(call step,a1_2_landing,$(PYROAD) flow/scripts/a1_landing.py --database $(A1_BASE)/6_final.odb --plan $(A1_BUILD)/a1_plan.tsv \
+	  --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --cells $(foreach vt,$(VT_LIST) $(REPAIR_VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+	  --output $(A1_BUILD)/a1_landing.lef --liberty $(A1_BUILD)/a1_landing.lib --swaps $(A1_BUILD)/a1_landing_swaps.txt \
+	  --report $(A1_REPORTS)/a1_landing.txt)
+	$(call step,a1_3_route,$(A1_ENV) A0_DATABASE=$(A1_BASE)/6_final.odb A1_PLAN=$(A1_BUILD)/a1_plan.tsv A1_HOLD_NETS=$(A1_HOLD_NETS) \
+	  A1_LANDING=$(A1_BUILD) $(OPENROAD) flow/a1_eco.tcl)
+	$(call step,a1_4_compare,$(PYROAD) flow/scripts/a1_compare.py --before $(A1_BASE)/6_final.odb --plan $(A1_BUILD)/a1_plan.tsv \
 	  --after $(A1_BUILD)/6_a1_eco.odb --report $(A1_REPORTS)/a1_base_layers.txt)
-	$(call step,a1_4_final,$(A1_ENV) $(OPENROAD) flow/a1_final.tcl)
-	$(call step,a1_5_gds,klayout -zz -r flow/scripts/stream_gds.py -rd def_file=$(A1_BUILD)/6_final.def \
+	$(call step,a1_5_final,$(A1_ENV) $(OPENROAD) flow/a1_final.tcl)
+	$(call step,a1_6_gds,klayout -zz -r flow/scripts/stream_gds.py -rd def_file=$(A1_BUILD)/6_final.def \
 	  -rd output=$@ -rd platform=$(PLATFORM_DIR) -rd vts="$(VT_LIST) $(REPAIR_VT_LIST)" -rd macros="$(MACROS)")
 	{ echo; cat $(A1_REPORTS)/a1_route_summary.txt; echo; cat $(A1_REPORTS)/a1_base_layers.txt; } >> $(A1_REPORTS)/a1_eco.txt
 

@@ -73,7 +73,7 @@ index c22ae2c..7e4508b 100644
 +
  endmodule
 diff --git a/rtl/pge_datapath.sv b/rtl/pge_datapath.sv
-index 47d1f17..e2e080c 100644
+index 47d1f17..a1daab4 100644
 --- a/rtl/pge_datapath.sv
 +++ b/rtl/pge_datapath.sv
 @@ -38,7 +38,8 @@ module pge_datapath (
@@ -120,20 +120,56 @@ index 47d1f17..e2e080c 100644
 +
  endmodule
 diff --git a/rtl/pge_fill.sv b/rtl/pge_fill.sv
-index d62616d..2ed2de5 100644
+index d62616d..b829420 100644
 --- a/rtl/pge_fill.sv
 +++ b/rtl/pge_fill.sv
-@@ -189,8 +189,8 @@ module pge_fill (
+@@ -80,6 +80,8 @@ module pge_fill (
+   logic        credit_available;
+   logic [31:0] credit_free;
+   logic [5:0]  credit_count;
++  logic [5:0]  credit_count_next;
++  logic        credit_upper;
+   logic [4:0]  credit_id;
+   logic        credit_return;
+ 
+@@ -189,14 +191,26 @@ module pge_fill (
    // Issue decision
    // The first gather of a tile allocates the next group in turn, and it waits until that group holds neither an
    // unfinished tile nor a waiting one. Otherwise a beat of a later tile could block the skid head for a group
 -  // whose tile never completes.
 -  assign credit_available = |credit_count;
 +  // whose tile never completes. A first gather also waits for four free credits, any other gather for one.
-+  assign credit_available = queue_head.first ? |credit_count[5:2] : |credit_count;
++  // The four-credit test |credit_count[5:2] is read from credit_upper, a register loaded every cycle from the
++  // count's next value, so the decision takes it straight from a register. credit_upper implies a nonzero count,
++  // so the one-credit test stays in front of both.
++  assign credit_available = |credit_count && (!queue_head.first || credit_upper);
    assign alloc_state = group_state[alloc_group];
    assign group_free = alloc_state == GROUP_IDLE || alloc_state == GROUP_FULL;
    assign issue = queue_head_valid && credit_available && ar_space && (!queue_head.first || group_free);
+   assign issue_group = queue_head.first ? alloc_group : !alloc_group;
+   assign credit_return = input_valid && input_last;
+ 
++  // The count's next value, 32 in reset, and its four-credit test one register ahead. credit_upper has no reset of
++  // its own: it loads |credit_count_next[5:2] in every cycle, reset cycles included, so it equals
++  // |credit_count[5:2] from the first clock edge of reset on.
++  assign credit_count_next = rst ? 6'd32 : credit_count - {5'd0, issue} + {5'd0, credit_return};
++
++  always_ff @(posedge clk) begin
++    credit_upper <= |credit_count_next[5:2];
++  end
++
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       credit_free <= '1;
+@@ -210,7 +224,7 @@ module pge_fill (
+           credit_free[i] <= 1'b1;
+         end
+       end
+-      credit_count <= credit_count - {5'd0, issue} + {5'd0, credit_return};
++      credit_count <= credit_count_next;
+       if (issue && queue_head.first) begin
+         alloc_group <= !alloc_group;
+       end
 diff --git a/rtl/pge_xpose.sv b/rtl/pge_xpose.sv
 index dda0a14..db2f1d7 100644
 --- a/rtl/pge_xpose.sv

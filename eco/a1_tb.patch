@@ -199,7 +199,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
    endtask
  
    task automatic test_random();
-@@ -831,6 +939,117 @@
+@@ -831,6 +939,134 @@
        fail("random traffic reached no error response, interleaving or reordering");
    endtask
  
@@ -271,7 +271,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
 +    base = memory.issue_count;
 +    memory.return_limit = base;
 +    d = random_descriptor(0, 0, 1'b1);
-+    d.tiles = 12'd3;
++    d.tiles = 12'd4;
 +    write_descriptor(6, d);
 +    run_walk(6);
 +
@@ -307,17 +307,34 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
 +    wait_issued(base + 192, 400);
 +    hold_first_gather(3, 48);
 +    release_and_issue(1);
++    wait_issued(base + 196, 12);
++
++    // Tile 3 ends with ARREADY low, so that its last gather issues with exactly four credits free and tile 4's
++    // first gather reaches the head one cycle later with three
++    while (memory.issue_count < base + 253)
++      release_and_issue(1);
++    memory.arready_percent = 0;
++    wait_cycles(2);
++    memory.return_limit += 6;
++    wait_returned(400);
++    wait_cycles(16);
++    if (memory.issue_count != base + 253)
++      fail($sformatf("bench error: %0d bursts accepted with ARREADY low", memory.issue_count - base - 253));
++    memory.arready_percent = 100;
++    wait_issued(base + 256, 16);
++    hold_first_gather(3, 48);
++    release_and_issue(1);
 +
 +    memory.return_limit = -1;
 +    finish_walk();
-+    $display("credits: first gathers held with one to three credits free; reissue within %0d cycles of RLAST",
-+             reissue_worst);
++    $display("credits: first gathers held with one to three credits free, and with three right after the last gather of",
++             " a tile took the fourth; reissue within %0d cycles of RLAST", reissue_worst);
 +  endtask
 +
    task automatic test_first_tile();
      descriptor_t d;
      load_mask_bank(0);
-@@ -855,6 +1074,8 @@
+@@ -855,6 +1091,8 @@
      write_descriptor(5, d);
      run_walk(5);
      finish_walk();
@@ -326,7 +343,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
    endtask
  
    // Tiles A, B, C: one burst of B is held until C's first beat, and C waits until A has left
-@@ -1046,6 +1267,29 @@
+@@ -1046,6 +1284,29 @@
        finish_walk();
      end
  
@@ -356,7 +373,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      // A long core reset: ID still answers, core-side accesses are refused and have no effect
      write_list(60, 32'h0f1e_2d3c);
      begin
-@@ -1086,12 +1330,21 @@
+@@ -1086,12 +1347,21 @@
      wait_idle();
      set_enable(2'b01);
      check_irq(1'b1);
@@ -378,7 +395,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
        write = round != 1;
        address = round == 2 ? INT_ENABLE_ADDRESS : mask_address(2, 7, round % 4);
        new_value = round == 2 ? 32'h3 : random_word();
-@@ -1107,8 +1360,8 @@
+@@ -1107,8 +1377,8 @@
            apb_reset_pulse(reset_length);
          end
        join
@@ -389,7 +406,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
        check_irq(1'b1);
        read_value(address, value, error);
        if (error)
-@@ -1185,6 +1438,34 @@
+@@ -1185,6 +1455,34 @@
        finish_walk();
      end
  
@@ -424,7 +441,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      // rst_n in each clk cycle of one pass-list write
      write_list(100, 32'h1234_5678);
      setup_to_done = apb.done_time - apb.setup_time;
-@@ -1293,7 +1574,7 @@
+@@ -1293,7 +1591,7 @@
      if (!error)
        sink.mask_shadow[3][17][95:64] = bank3_word[95:64];
      $display("registers: write to bank 3 early in the walk %s", error ? "refused" : "accepted");
@@ -433,7 +450,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      check_status_busy(started);
      if (!started)
        fail("STATUS.BUSY clear during a walk");
-@@ -1329,13 +1610,13 @@
+@@ -1329,13 +1627,13 @@
      run_walk(1);
      wait_idle();
      check_irq(1'b0);
@@ -449,7 +466,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      check_irq(1'b1);
      set_enable(2'b00);
      check_irq(1'b0);
-@@ -1352,10 +1633,10 @@
+@@ -1352,10 +1650,10 @@
        fail($sformatf("bench error: %0d error responses returned, 3 chosen", memory.error_beats - error_beats_cleared));
      check_irq(1'b1);
      write_expect(INT_STATUS_ADDRESS, 32'h1, 1'b0);
@@ -462,7 +479,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      check_irq(1'b0);
  
      // START written as BUSY falls; every refused one must leave the walk alone
-@@ -1370,6 +1651,145 @@
+@@ -1370,6 +1668,145 @@
      finish_walk();
    endtask
  
@@ -608,7 +625,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
    task automatic test_backpressure();
      descriptor_t d;
      int beats [15];
-@@ -1396,6 +1816,12 @@
+@@ -1396,6 +1833,12 @@
      run_walk(4);
      finish_walk();
      $display("backpressure: %0d cycles with out_ready low", sink.stall_cycles_total);

@@ -63,6 +63,38 @@ foreach name [dict keys $touched] {
 puts "a1_eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $reports/a1_congestion.rpt
 
+# Landing copies
+# The router may take any access point of a cell's class, and a third of those put VIA12's M1 past the
+# pin, which changes the M1 mask (a1-03, a1-04). The cells on touched nets go onto copies of their masters
+# in which a pin that A0 lands on past its end keeps only a piece at A0's via, and every other pin on a
+# touched net is cut back by the via's enclosure (flow/scripts/a1_landing.py). Pin access is found again
+# for the copies, and the cells go back to the kit's masters once the route is done.
+read_lef -library $::env(A1_LANDING)/a1_landing.lef
+foreach corner $corners {
+  read_liberty -corner $corner $::env(A1_LANDING)/a1_landing.lib
+}
+set landed {}
+set channel [open $::env(A1_LANDING)/a1_landing_swaps.txt]
+while {[gets $channel line] >= 0} {
+  lassign [split $line " "] name copy_name
+  set inst [$block findInst $name]
+  set copy [[ord::get_db] findMaster $copy_name]
+  if {$inst eq "NULL" || $copy eq "NULL"} {
+    error "a1_eco: no instance $name or landing copy $copy_name"
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set master [$inst getMaster]
+  if {![$inst swapMaster $copy]} {
+    error "a1_eco: $name does not take $copy_name"
+  }
+  $inst setDoNotTouch $kept
+  dict set landed $name $master
+}
+close $channel
+puts "a1_eco: [dict size $landed] cells on landing copies"
+pin_access
+
 # With A1_HOLD_NETS=1 every other routed net is held: its wire is detached and its shapes stand in as
 # special wires, so that the router routes the touched nets only. That route took 5 minutes and 9 GB
 # at 4 threads, but the router does not keep the corner spacing of M2 and M3 (M2.S.6, M3.S.6) against
@@ -104,9 +136,8 @@ foreach net [expr {$::env(A1_HOLD_NETS) ? [$block getNets] : {}}] {
 }
 puts "a1_eco: [llength $held] nets held"
 
-# The router takes the pin access points that A0's routing stored. With its own pin access it
-# crashed on writing them back beside held nets (signal 11 in updateDbAccessPoints), and took 11
-# minutes with every net free.
+# The router takes the access points found above. With its own pin access it crashed on writing
+# them back beside held nets (signal 11 in updateDbAccessPoints).
 detailed_route -no_pin_access -output_drc $reports/a1_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 foreach entry $held {
@@ -121,6 +152,17 @@ foreach entry $held {
     $guide setIsConnectedToTerm $to_term
   }
 }
+
+dict for {name master} $landed {
+  set inst [$block findInst $name]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  if {![$inst swapMaster $master]} {
+    error "a1_eco: $name does not go back to [$master getName]"
+  }
+  $inst setDoNotTouch $kept
+}
+odb::dbLib_destroy [[ord::get_db] findLib a1_landing]
 
 set markers 0
 if {[file exists $reports/a1_route_drc.rpt]} {

@@ -189,3 +189,55 @@ tile's beats and the second tile's first beats. A gap there with the sink ready 
 gives no gap inside a tile in any run, so the difference does not show at the ports.
 
 Gate-level simulation of A1 was not run.
+
+Change 1 as a register
+----------------------
+
+Change 1 was rebuilt after a1-04 so that the four-credit test reads ``credit_upper``, a register loaded every cycle from
+``|credit_count_next[5:2]`` (``eco/a1_rtl.patch``). The same sign-off run as above, in a separate clone with the new
+patch in its first form (``first ? credit_upper : |credit_count``), gave::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        16 of 16 items passed, 112 s
+            note: the runs took 69 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 125 s
+    PASS  mutants      2 of 2 items passed, 665 s
+    figures: bench_out_beats_per_kcycle=997 bench_tile_to_out_cycles=8
+             bench_out_beats_per_kcycle_at_latency_108=997 bench_out_beats_per_kcycle_at_latency_120=960
+
+with lines at 98.2% (726 of 739), branches at 98.0% (401 of 409), 30 of 30 mutants caught over all modules and 19 of
+20 in control logic (the same survivor 109). The runs took 53 s before the bench change below and 69 s after it with
+the machine's load near 8, so the extra time is load. The four-state check on the patched RTL passed (555 cycles), and
+its planted fault was caught. The final patch states the term as ``|credit_count & (!first | credit_upper)``, which
+equals the first form in every reachable state and matches what the spare cells build. The A1 sign-off run a1-05 repeats
+these checks on the final patch.
+
+No mutant of the draw falls on the new lines, so nine hand edits of them were simulated with the twelve runs in a scratch
+build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edit
+     - result
+   * - first gather needs no credit, two credits, three credits
+     - caught
+   * - ``credit_upper`` reads the current count instead of the next one
+     - caught
+   * - first gather needs eight credits
+     - caught by ``workload`` (975 beats per 1000 cycles), ``first_tile`` and ``backpressure``
+   * - ``credit_upper`` ignores returns
+     - caught by ``first_tile``
+   * - ``credit_upper`` ignores issues
+     - missed by the twelve runs, caught by the new check below
+   * - reset value 0 instead of 32 in ``credit_count_next``, or its reset term removed
+     - not caught, and no test can catch them: they change ``credit_upper`` only in the first cycle after a reset, when
+       the gather queue is empty and nothing issues
+
+The edit that ignores issues differs only when a tile's last gather takes the count from four to three and the next
+tile's first gather reaches the queue head a cycle later. ``first_tile`` now sets that up: its credit walk has five tiles,
+tile 3 ends with ARREADY low so that its last gather issues with exactly four credits free, and tile 4's first gather
+must then be held for 48 cycles and issue within 3 cycles of the RLAST that frees the fourth credit. The edit fails it
+(``BENCH FAIL memory at cycle 83983: ARVALID rose for the first gather of tile 15 with 3 read credits free, four
+required``), and the A1 RTL passes.

@@ -5,6 +5,7 @@ import collections
 import sys
 
 import odb
+from a1_logic import covered
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--before", required=True)
@@ -93,30 +94,6 @@ def pin_shapes(block):
                     for row in range(shape[1] // 1000, shape[3] // 1000 + 1):
                         bins[row].append(shape)
     return bins
-
-
-def covered(target, shapes):
-    """True when the union of the shapes covers the target rectangle."""
-    pieces = [target]
-    for shape in shapes:
-        remaining = []
-        for x0, y0, x1, y1 in pieces:
-            if shape[2] <= x0 or shape[0] >= x1 or shape[3] <= y0 or shape[1] >= y1:
-                remaining.append((x0, y0, x1, y1))
-                continue
-            if y0 < shape[1]:
-                remaining.append((x0, y0, x1, shape[1]))
-            if shape[3] < y1:
-                remaining.append((x0, shape[3], x1, y1))
-            low, high = max(y0, shape[1]), min(y1, shape[3])
-            if x0 < shape[0]:
-                remaining.append((x0, low, shape[0], high))
-            if shape[2] < x1:
-                remaining.append((shape[2], low, x1, high))
-        pieces = remaining
-        if not pieces:
-            return True
-    return not pieces
 
 
 _, before = read(args.before)

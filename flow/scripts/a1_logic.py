@@ -1,4 +1,5 @@
-"""Cell functions from the kit's Liberty, and the logic of a net in an odb netlist, for the A1 change scripts."""
+"""Cell functions from the kit's Liberty, the logic of a net in an odb netlist, and rectangle cover, for the A1 change
+scripts."""
 
 import glob
 import gzip
@@ -146,3 +147,27 @@ def patterns(names, count=None, seed=1):
     count = count or 4096
     generator = random.Random(seed)
     return {name: generator.getrandbits(count) for name in names}, (1 << count) - 1
+
+
+def covered(target, shapes):
+    """True when the union of the rectangles (x0, y0, x1, y1) covers the target rectangle."""
+    pieces = [target]
+    for shape in shapes:
+        remaining = []
+        for x0, y0, x1, y1 in pieces:
+            if shape[2] <= x0 or shape[0] >= x1 or shape[3] <= y0 or shape[1] >= y1:
+                remaining.append((x0, y0, x1, y1))
+                continue
+            if y0 < shape[1]:
+                remaining.append((x0, y0, x1, shape[1]))
+            if shape[3] < y1:
+                remaining.append((x0, shape[3], x1, y1))
+            low, high = max(y0, shape[1]), min(y1, shape[3])
+            if x0 < shape[0]:
+                remaining.append((x0, low, shape[0], high))
+            if shape[2] < x1:
+                remaining.append((shape[2], low, x1, high))
+        pieces = remaining
+        if not pieces:
+            return True
+    return not pieces

@@ -484,17 +484,37 @@ for size in (1, 2, 3):
     if chosen:
         break
 
+# The count test one register ahead, as the RTL's credit_upper: a spare flip-flop loads |credit_count[5:2] of the
+# next cycle from the count registers' D pins, so its QN is credit_count[5:2] == 0 in every cycle. The decision then
+# reads a register instead of two levels of x1 spares behind the count (a1-03 missed setup by 71 ps so), and the two
+# levels move to the count's D side, which had 305 ps to spare in full-07. Both registers must load on every clk edge.
+count_registers = [register(f"{fill}.credit_count[{bit}]") for bit in range(6)]
+for inst in count_registers:
+    if clock_root(inst.findITerm("CLK").getNet()) != "clk":
+        fail(f"{inst.getName()} is not on an ungated clk leaf")
+count_d = [inst.findITerm("D").getNet() for inst in count_registers]
+
+
+def upper_register():
+    """The spare flip-flop of credit_upper with its D logic; gives its QN, credit_count[5:2] == 0."""
+    none_54 = change.gate("nor2", "a1_credit_next_none_54", count_d[5], count_d[4], toward_inputs=True)
+    none_32 = change.gate("nor2", "a1_credit_next_none_32", count_d[3], count_d[2], toward_inputs=True)
+    upper_d = change.gate("nand2", "a1_credit_next_upper", none_54, none_32, toward_inputs=True)
+    change.check("credit_upper D", upper_d, count_d[2:],
+                 lambda values, ones: values[count_d[5].getName()] | values[count_d[4].getName()]
+                 | values[count_d[3].getName()] | values[count_d[2].getName()])
+    flop = change.flop()
+    change.connect(flop, "D", upper_d)
+    return flop.findITerm("QN").getNet()
+
+
 if chosen is not None:
     change.near([inst for inst, _, _, _ in chosen])
     for inst, output, pins, _ in chosen:
         change.found(f"first_n || group_free term, {inst.getName()} {inst.getMaster().getName()} "
                      f"(count test into {', '.join(sorted(pins))})", output)
-    count_n = [nearest(logic.copies(net), change.point) for net in count_qn]
-    # The count registers are early and the decision is late: the first gates sit toward the registers, so that
-    # their QN, which has no buffer, drives a short wire
-    some_54 = change.gate("nand2", "a1_credit_some_54", count_n[5], count_n[4], toward_inputs=True)
-    some_32 = change.gate("nand2", "a1_credit_some_32", count_n[3], count_n[2], toward_inputs=True)
-    none_52 = None
+    none_52 = upper_register()
+    some_52 = None
     made = {}
     moved = []
     for inst, _, pins, _ in chosen:
@@ -504,10 +524,10 @@ if chosen is not None:
             if key not in made:
                 index = len(made)
                 if mode == "and":
-                    made[key] = change.gate("ao22", f"a1_credit_term_{index}", net, some_54, net, some_32)
+                    if some_52 is None:
+                        some_52 = change.gate("inv", "a1_credit_upper", none_52)
+                    made[key] = change.gate("ao22", f"a1_credit_term_{index}", net, some_52, net, some_52)
                 else:
-                    if none_52 is None:
-                        none_52 = change.gate("nor2", "a1_credit_none_52", some_54, some_32)
                     made[key] = change.gate("ao22", f"a1_credit_term_{index}", net, net, none_52, none_52)
             moved.append((inst.findITerm(pin), made[key]))
 else:
@@ -517,11 +537,8 @@ else:
         fail(f"{fill}.ar_space has no functional load")
     change.near([iterm.getInst() for iterm in loads])
     change.found(f"!ar_space, with {len(loads)} functional loads", space_qn)
-    count_n = [nearest(logic.copies(net), change.point) for net in count_qn]
     first_n = nearest(logic.copies(first_qn), change.point)
-    some_54 = change.gate("nand2", "a1_credit_some_54", count_n[5], count_n[4])
-    some_32 = change.gate("nand2", "a1_credit_some_32", count_n[3], count_n[2])
-    none_52 = change.gate("nor2", "a1_credit_none_52", some_54, some_32)
+    none_52 = upper_register()
     first = change.gate("inv", "a1_credit_first", first_n)
     new_net = change.gate("ao22", "a1_credit_space_n", first, none_52, space_qn, space_qn)
     moved = [(iterm, new_net) for iterm in loads]
@@ -532,7 +549,10 @@ if args.fault == "pin-left":
 for iterm, net in moved:
     change.connect(iterm.getInst(), iterm.getMTerm().getName(), net)
 
-after = cone_values(ends, reference_leaves, ones)
+# credit_upper's QN is a leaf of its own now; it holds credit_count[5:2] == 0 (its D check above)
+after_leaves = dict(reference_leaves)
+after_leaves[none_52.getName()] = none_upper(reference_leaves, ones)
+after = cone_values(ends, after_leaves, ones)
 differ = sorted(name for name in reference if after.get(name) != reference[name])
 if differ:
     fail(f"change 1 differs from issue with ar_space && (!first || |credit_count[5:2]) at {len(differ)} of "
