@@ -334,9 +334,11 @@ on ``issue`` fail the proof, as they should. No bench, gate-level, four-state, s
    * - C2
      - The rule shows only when a first gather meets one to three free credits, which the 100-cycle workload never does.
      - medium
-     - A directed run is needed for mutants such as the select stuck at the A0 rule.
+     - A directed run is needed for mutants such as the select stuck at the A0 rule. Hand edits showed that one which
+       ignores issues in ``credit_upper`` passed every run, so ``first_tile`` gained a case in which a tile's last gather
+       takes the count from four to three just before the next tile's first gather.
      - ``first_tile`` of the A1 bench (held at one to three, issued at four, at most 28 outstanding), on the RTL and in
-       gatesim on the A1 netlist
+       gatesim on the A1 netlist; ``runs/function-a1.rst``
    * - C3
      - The interface states the rule as a necessary condition only, so a copy that waits for eight credits meets it.
      - medium
@@ -348,7 +350,8 @@ on ``issue`` fail the proof, as they should. No bench, gate-level, four-state, s
      - low
      - Mutants of the term and of the constant 32 are equivalent. The term stays, because the spare flip-flop's D comes
        from the count registers' D pins, which hold the reset.
-     - the mutant draw of the A1 sign-off; a survivor there is listed with this reason
+     - hand edits in ``runs/function-a1.rst``: reset value 0 and the reset term removed pass every run, as this
+       case predicts (the sign-off draw has no mutant on these lines)
    * - C5
      - The spare flip-flop must load on every ``clk`` edge. One gated by ``issue`` keeps its power-up value after reset
        and can deadlock a waiting first gather.

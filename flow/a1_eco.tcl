@@ -161,8 +161,15 @@ dict for {name master} $landed {
     error "a1_eco: $name does not go back to [$master getName]"
   }
   $inst setDoNotTouch $kept
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
 }
 odb::dbLib_destroy [[ord::get_db] findLib a1_landing]
+
+# The cells that came back from their copies still point at the copies' access points, which the router
+# cannot read again (DRT-1011 in a later session), so pin access is found once more on the kit's masters
+pin_access
 
 set markers 0
 if {[file exists $reports/a1_route_drc.rpt]} {
