@@ -135,6 +135,7 @@ A1 is a metal-only respin with the same outline, pins and placement. Software se
 ``UNDERRUN`` (write 1 to clear; it raises no interrupt, and ``INT_ENABLE`` bit 2 stays reserved), and a tile's first burst
 waits for four free read IDs, which the memory system does not see except as a later ARVALID. Because of that rule A1
 keeps the full rate only up to a read latency of about 110 cycles, against about 120 for A0. The interface document
-gives both rules. A1's views (``build/pge-a1/views``, built by ``make a1``) replace A0's at the top; its clock latencies
-are within 0.4 ps of A0's (run a1-04). A1 is not signed off: it misses setup at SS by 71.3 ps inside the block, on the
-issue decision; at TT and FF setup passes (+161.9 and +201.5 ps).
+gives both rules. A1's views (``build/pge-a1/views``, built by ``make a1``) replace A0's at the top. Its mean clock
+arrival at the registers is 273.2 ps at SS, against A0's 272.8 ps, and it meets setup (+12.0 ps at SS) and hold (+5.1
+ps at FF) inside the block (run a1-06). A1 is not signed off: its M1 mask differs from A0's by six small V1 enclosures,
+so A0's M1 mask cannot yet be reused for it as it stands.

@@ -187,8 +187,29 @@ Runs
      - 0
      - 0
      - 7,994
+   * - a1-05
+     - 590f7e4
+     - A1 with change 1 on a spare register and the route on landing copies; SIGNOFF FAIL on the routing check alone
+       (cells left pointing at the landing copies' access points); base layers: 6 M1 slivers
+     - +12.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 7,994
+   * - a1-06
+     - 6919032
+     - a1-05 with the access points found again; SIGNOFF OPEN (frozen), every other check passes; base layers: 6 M1
+       slivers
+     - +12.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 7,994
 
 A dash means the figure does not apply to the run. Each run that decided something has its record beside this table.
 
-``signoff.csv`` holds the figures of the last sign-off run made with ``make signoff RECORD=--record``; it is written by
-the sign-off command (``signoff run --record``), and later runs are held within 2% of it.
+``signoff.csv`` holds the figures of the last sign-off run of each configuration made with ``RECORD=--record`` (``pge``
+from full-07, ``pge_a1`` from a1-06); it is written by the sign-off command (``signoff run --record``), and later runs
+are held within 2% of it.

@@ -17,6 +17,8 @@ pge,synth_cells,41014
 pge,timed_endpoints,44358
 pge,wire_length_um,639332
 pge_a1,bench_out_beats_per_kcycle,997
+pge_a1,bench_out_beats_per_kcycle_at_latency_108,997
+pge_a1,bench_out_beats_per_kcycle_at_latency_120,960
 pge_a1,bench_tile_to_out_cycles,8
 pge_a1,bench_workload_end_ns,78494
 pge_a1,bench_workload_start_ns,71922
@@ -25,11 +27,11 @@ pge_a1,core_area_um2,28784.9
 pge_a1,die_area_um2,30300.3
 pge_a1,excepted_endpoints,350
 pge_a1,exceptions,13
-pge_a1,hold_slack_ns,0.005144
+pge_a1,hold_slack_ns,0.005145
 pge_a1,max_delays_ns,1
 pge_a1,period_ns,1
-pge_a1,power_mw,107.769
-pge_a1,setup_slack_ns,-0.071258
-pge_a1,synth_cells,41098
-pge_a1,timed_endpoints,44364
-pge_a1,wire_length_um,640408
+pge_a1,power_mw,110.159
+pge_a1,setup_slack_ns,0.012031
+pge_a1,synth_cells,40957
+pge_a1,timed_endpoints,44366
+pge_a1,wire_length_um,640412
