@@ -523,13 +523,15 @@ that via's M2 track, so that the new route lands exactly where A0 did. Every oth
 both ends by the enclosure, so that any via on it stays inside the real pin. A0's landings that lie inside their pins
 may move, since that leaves the M1 mask unchanged. Pins on other nets keep their shape, because their A0 wires stay
 and a shortened pin under an existing via looks like a spacing error to the router. The copies carry a pins-only
-Liberty view, so that the timing graph can follow the master swap, and the cells return to the kit's masters when the
-route is done.
+Liberty view, so that the timing graph can follow the master swap. When the route is done the cells return to the
+kit's masters, and pin access is found again on them, since their pins still point at the copies' access points and a
+later router session could not read the database (run a1-05).
 
 The router's pin-access search finds no access point on a piece of pin below M1's minimum area (0.000666 um2), and it
 rejects a cell whose pins A0 had landed side by side on one M2 track of the same net (a spare's tied inputs), because
 it gives every pin its own via as if the pins were on different nets. That is why only landings past a pin are held, and
-why the pieces are 42 nm long. Nets that the router moves on its own, beside the touched ones, are not held.
+why the pieces are 42 nm long. Nets that the router moves on its own, beside the touched ones, are not held: in run
+a1-06 three of them left the only 6 M1 shapes that differ from A0 (0.001 um2).
 
 Gate estimate
 ~~~~~~~~~~~~~
