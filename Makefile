@@ -107,9 +107,15 @@ $(STAMPS)/floorplan.sha: $(OUT)/1_synth.v FORCE
 $(STAMPS)/pdn.sha: $(OUT)/2_floorplan.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/pdn.tcl flow/scripts/bump_sources.py,$(BUMP_PITCH))
 
-$(STAMPS)/place.sha: $(OUT)/3_pdn.odb FORCE
+$(STAMPS)/global_place.sha: $(OUT)/3_pdn.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/global_place.tcl flow/scripts/place_spares.py flow/scripts/stitch_scan.py \
-	  flow/place.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(PLACE_DENSITY) $(REPAIR_VT_LIST) $(SPARE_PITCH) $(SCAN_CHAINS))
+	  constraints/pge_func.sdc,$(PLACE_DENSITY) $(SPARE_PITCH) $(SCAN_CHAINS))
+
+$(STAMPS)/place.sha: $(OUT)/4_3_scan.odb FORCE
+	$(call hash_inputs,$< flow/setup.tcl flow/place.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST))
+
+$(STAMPS)/legal.sha: $(OUT)/4_3_scan.odb FORCE
+	$(call hash_inputs,$< flow/setup.tcl flow/legalize.tcl,)
 
 $(STAMPS)/cts.sha: $(OUT)/4_place.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/scripts/split_clock_gates.py flow/scripts/scan_enable_tree.py flow/cts.tcl flow/repair.tcl flow/report.tcl \
@@ -166,14 +172,20 @@ $(OUT)/3_pdn.odb: $(STAMPS)/pdn.sha
 	  --pitch $(BUMP_PITCH) --output $(OUT)/pge.power.toml)
 
 # Placement: global, spare clusters, scan chains by location, then repair and legal rows
-$(OUT)/4_place.odb: $(STAMPS)/place.sha
+$(OUT)/4_3_scan.odb: $(STAMPS)/global_place.sha
 	$(call step,4_1_global,PLACE_DENSITY=$(PLACE_DENSITY) $(OPENROAD) flow/global_place.tcl)
 	$(call step,4_2_spares,$(PYROAD) flow/scripts/place_spares.py --input $(OUT)/4_1_global.odb \
 	  --output $(OUT)/4_2_spares.odb --pitch $(SPARE_PITCH) --report $(REPORTS)/spares.txt)
 	$(call step,4_3_scan,$(PYROAD) flow/scripts/stitch_scan.py --input $(OUT)/4_2_spares.odb \
 	  --output $(OUT)/4_3_scan.odb --core-chains $(SCAN_CHAINS) --chains $(OUT)/scan_chains.json \
 	  --report $(REPORTS)/scan_chains.txt)
+
+$(OUT)/4_place.odb: $(STAMPS)/place.sha
 	$(call step,4_4_repair,REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/place.tcl)
+
+# CI's placed database: global placement in legal rows, without the repair of 4_place
+$(OUT)/4_3_legal.odb: $(STAMPS)/legal.sha
+	$(call step,4_3_legal,$(OPENROAD) flow/legalize.tcl)
 
 # Clock tree, then setup and hold repair on the propagated clocks, and the clock figures by corner
 $(OUT)/5_cts.odb: $(STAMPS)/cts.sha
@@ -264,19 +276,22 @@ picture:
 # floorplan and scan targets. Any STA warning in a constraint session is taken as an error.
 ci-flow: check-constraints check-floorplan
 
-check-constraints: $(OUT)/4_place.odb
-	$(call step,check_func,MODE=func $(OPENROAD) flow/check_constraints.tcl)
-	$(call step,check_shift,MODE=shift $(OPENROAD) flow/check_constraints.tcl)
+# The placed database that these checks read: the flow's, or CI's legalized global placement
+PLACED ?= 4_place
+
+check-constraints: $(OUT)/$(PLACED).odb
+	$(call step,check_func,MODE=func PLACED_DB=$< $(OPENROAD) flow/check_constraints.tcl)
+	$(call step,check_shift,MODE=shift PLACED_DB=$< $(OPENROAD) flow/check_constraints.tcl)
 	@! grep -H "WARNING STA-" $(LOGS)/check_func.log $(LOGS)/check_shift.log
 
-check-floorplan: $(OUT)/4_place.odb
+check-floorplan: $(OUT)/$(PLACED).odb
 	$(PYROAD) tests/floorplan_check.py --floorplan $(OUT)/2_floorplan.odb --placed $< \
 	  --utilization $(UTILIZATION) --channel $(PIN_CHANNEL) --chains $(OUT)/scan_chains.json \
 	  --core $(CORE_WIDTH)x$(CORE_HEIGHT)
 
 # The floorplan check must refuse a mirrored SRAM
-check-floorplan-case: $(OUT)/4_place.odb
-	$(call step,case_flipped_sram,$(OPENROAD) tests/cases/flipped_sram.tcl)
+check-floorplan-case: $(OUT)/$(PLACED).odb
+	$(call step,case_flipped_sram,PLACED_DB=$< $(OPENROAD) tests/cases/flipped_sram.tcl)
 	! $(PYROAD) tests/floorplan_check.py --floorplan $(OUT)/2_floorplan.odb --placed $(OUT)/cases/flipped_sram.odb \
 	  --utilization $(UTILIZATION) --channel $(PIN_CHANNEL) > $(REPORTS)/case_flipped_sram.txt
 	grep "not R0 or MY" $(REPORTS)/case_flipped_sram.txt

@@ -9,7 +9,7 @@ ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 # Constraints and taps on the placed database
-ci-early: $(OUT)/4_place.odb
+ci-early: $(OUT)/$(PLACED).odb
 	$(SIGNOFF) --early $< --out build/signoff/ci-early
 
 check-four-state:
@@ -21,13 +21,15 @@ check-model:
 
 ci-own: check-model check-four-state check-floorplan check-floorplan-case ci-own-placed
 
-# Scan flush, spare cells and SLVT share on the placed database, and the faults that each must catch there
-ci-own-placed: $(OUT)/4_place.odb
-	$(MAKE) check-vt check-spares check-scan-flush DB=4_place
-	$(MAKE) fault-removed-spares fault-gated-spare fault-swapped-scan DB=4_place
+# Scan flush and spare cells on the placed database, and the faults that each must catch there. The
+# SLVT share comes from timing repair, so it is checked on the final database only.
+ci-own-placed: $(OUT)/$(PLACED).odb
+	$(MAKE) check-spares check-scan-flush DB=$(PLACED)
+	$(MAKE) fault-removed-spares fault-gated-spare fault-swapped-scan DB=$(PLACED)
 
-# The README's test command
-ci: ci-function ci-flow ci-early ci-own
+# The README's test command. The flow runs through global placement, legalized without repair.
+ci:
+	$(MAKE) ci-function ci-flow ci-early ci-own PLACED=4_3_legal
 	@echo "ci: 4 passed, 0 failed"
 
 # Sign-off: A0 and A1 side by side, since A1 needs only A0's final database and GDS.

@@ -1,6 +1,6 @@
 # Constraints of one mode on the placed database, read as sign-off reads them
 source flow/setup.tcl
-read_design $::env(OUT_DIR)/4_place.odb
+read_design $::env(PLACED_DB)
 
 set mode $::env(MODE)
 read_sdc constraints/pge_$mode.sdc

@@ -1,5 +1,5 @@
 # Placed pge with its first tile bank mirrored about the x axis, an orientation the floorplan check refuses
-read_db $::env(OUT_DIR)/4_place.odb
+read_db $::env(PLACED_DB)
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
     $inst setPlacementStatus PLACED

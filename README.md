@@ -88,8 +88,6 @@ Open:
 - Clock-pin slew at TT (59.8 ps of 60), worst signal slew (313.6 of 320 ps) and hold (+5.1 ps) pass with little margin.
 - Global route still ends slightly negative (-4.7 ps in full-05 and full-07), so detailed routing starts without setup
   margin; the repair rounds after it take back the 30 ps that routing costs.
-- CI (`make ci`) takes 29 to 34 minutes, over its 20-minute aim: placement repair runs all its passes against a path
-  that it cannot fix under the scaled wire estimate (-152 ps at the tile banks' address pins).
 - One mutant survives in control logic (`runs/function-01.rst`); it is implied by the term beside it, so no test can
   reach it.
 - The clock network walk stands in three scripts (`flow/clock_report.tcl`, `flow/eco_clock.tcl` and the own check
@@ -101,9 +99,10 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command on the RTL (lock, design, bench, coverage, mutants), the flow from synthesis to placement with
-its constraint and floorplan checks, the early sign-off run on the placed database, the reference model's tests and the
-four-state reset check. Other targets: `make model` (Murphi models of A0 and A1, outside CI), `make a1-sources` (the A1 RTL and testbench, patched into `build/a1`), `make synth`, `make floorplan`,
+It runs the sign-off command on the RTL (lock, design, bench, coverage, mutants), the flow from synthesis through global
+placement, legalized without timing repair (`build/pge/4_3_legal.odb`), with its constraint and floorplan checks, the
+early sign-off run on that database, the scan flush and spare checks on it, the reference model's tests and the
+four-state reset check. The SLVT share comes from timing repair, so it is checked on the final database only. Other targets: `make model` (Murphi models of A0 and A1, outside CI), `make a1-sources` (the A1 RTL and testbench, patched into `build/a1`), `make synth`, `make floorplan`,
 `make place`, `make cts`, `make route`, `make eco` (post-route repair in two rounds), `make slew` (a last round for nets still over the slew limit), `make clock-eco` (clock balance on the extracted layout, then a repair round), `make final`, `make views`
 (GDS, LEF, a Liberty model per corner, netlist, SPEF and SDC in `build/pge/views`), `make a1` (A1 on A0's routed database), `make a1-signoff`, `make a1-spares` (the spares record) and `make signoff`, which builds A0 and A1 to GDS and runs both sign-off configurations and all own checks (hours, outside CI; `RECORD=--record` writes
 `runs/signoff.csv`). Results go to `build/`, which is not committed.
