@@ -530,8 +530,17 @@ later router session could not read the database (run a1-05).
 The router's pin-access search finds no access point on a piece of pin below M1's minimum area (0.000666 um2), and it
 rejects a cell whose pins A0 had landed side by side on one M2 track of the same net (a spare's tied inputs), because
 it gives every pin its own via as if the pins were on different nets. That is why only landings past a pin are held, and
-why the pieces are 42 nm long. Nets that the router moves on its own, beside the touched ones, are not held: in run
-a1-06 three of them left the only 6 M1 shapes that differ from A0 (0.001 um2).
+why the pieces are 42 nm long. On an upright pin the via's M2 track fixes its place, and the piece's ends stay clear of
+the tracks on either side. Along a level piece the via can take any place, so there the piece is centred on A0's via.
+
+The router also moves a few nets beside the touched ones on its own (11 in run a1-06), and each of them takes new
+access points. In a1-06 three such nets left the only 6 M1 shapes that differ from A0 (0.001 um2). The route is
+therefore done in passes. After each pass ``flow/scripts/a1_compare.py`` lists the nets whose landings past a pin
+differ from A0's, counting a landing that is gone against the net that now reaches its pin. The next pass removes
+those nets' wires and routes them again on landing copies as above. In the same pass, every pin on a net that an
+earlier pass changed keeps only a piece at its present via, so that a net moved once cannot wander again. Two pins of
+one cell on one net are left whole, for the reason given above. The passes stop when no landing differs, after four
+at most.
 
 Gate estimate
 ~~~~~~~~~~~~~

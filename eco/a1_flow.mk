@@ -13,6 +13,11 @@ A1_ENV     := OUT_DIR=$(A1_BUILD) REPORT_DIR=$(A1_REPORTS) REPAIR_VT_LIST="$(REP
 # (5 minutes and 9 GB), but then the router breaks corner spacing beside held wires
 A1_HOLD_NETS ?= 0
 
+# A neighbour that the router moves may land past a pin where A0 did not. Each later pass routes such
+# nets again with their cells on landing copies, and holds the cells of every net moved so far at their
+# landings, up to this many passes in all.
+A1_PASSES ?= 4
+
 .PHONY: a1 a1-synth a1-eco a1-views
 a1: a1-synth a1-eco a1-views
 a1-synth: $(A1_BUILD)/1_synth.v
@@ -33,7 +38,7 @@ $(A1_STAMPS)/eco.sha: $(A1_BASE)/6_final.odb FORCE
 	$(call hash_inputs,$< $(A1_BASE)/scan_chains.json flow/setup.tcl flow/report.tcl flow/a1_eco.tcl flow/a1_final.tcl \
 	  flow/scripts/a1_logic.py flow/scripts/a1_plan.py flow/scripts/a1_landing.py flow/scripts/a1_compare.py \
 	  flow/scripts/stream_gds.py \
-	  constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(A1_HOLD_NETS))
+	  constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(A1_HOLD_NETS) $(A1_PASSES))
 
 $(A1_STAMPS)/views.sha: $(A1_BUILD)/6_final.gds FORCE
 	$(call hash_inputs,$< $(A1_BUILD)/6_final.odb $(A1_BUILD)/6_final.v $(A1_BUILD)/6_final.spef flow/setup.tcl flow/views.tcl \
@@ -51,6 +56,8 @@ $(A1_BUILD)/1_synth.v: $(A1_STAMPS)/synth.sha
 $(A1_BUILD)/6_final.gds: $(A1_STAMPS)/eco.sha
 	@mkdir -p $(A1_LOGS) $(A1_REPORTS)
 	cp $(A1_BASE)/scan_chains.json $(A1_BUILD)/scan_chains.json
+	rm -f $(A1_BUILD)/6_a1_route_*.odb $(A1_BUILD)/a1_landings_moved_*.txt $(A1_BUILD)/a1_changed_*.txt \
+	  $(A1_BUILD)/a1_locked_*.txt $(A1_REPORTS)/a1_route_summary_*.txt
 	$(call step,a1_1_plan,$(PYROAD) flow/scripts/a1_plan.py --input $(A1_BASE)/6_final.odb --platform $(PLATFORM_DIR) \
 	  --plan $(A1_BUILD)/a1_plan.tsv --report $(A1_REPORTS)/a1_eco.txt)
 	$(call step,a1_2_landing,$(PYROAD) flow/scripts/a1_landing.py --database $(A1_BASE)/6_final.odb --plan $(A1_BUILD)/a1_plan.tsv \
@@ -58,10 +65,34 @@ $(A1_BUILD)/6_final.gds: $(A1_STAMPS)/eco.sha
 	  --cells $(foreach vt,$(VT_LIST) $(REPAIR_VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
 	  --output $(A1_BUILD)/a1_landing.lef --liberty $(A1_BUILD)/a1_landing.lib --swaps $(A1_BUILD)/a1_landing_swaps.txt \
 	  --report $(A1_REPORTS)/a1_landing.txt)
-	$(call step,a1_3_route,$(A1_ENV) A0_DATABASE=$(A1_BASE)/6_final.odb A1_PLAN=$(A1_BUILD)/a1_plan.tsv A1_HOLD_NETS=$(A1_HOLD_NETS) \
-	  A1_LANDING=$(A1_BUILD) $(OPENROAD) flow/a1_eco.tcl)
+	$(call step,a1_3_route,$(A1_ENV) A1_PASS=1 A1_INPUT=$(A1_BASE)/6_final.odb A1_PLAN=$(A1_BUILD)/a1_plan.tsv A1_NETS= \
+	  A1_HOLD_NETS=$(A1_HOLD_NETS) A1_LANDING=$(A1_BUILD)/a1_landing A1_OUTPUT=$(A1_BUILD)/6_a1_route_1.odb \
+	  $(OPENROAD) flow/a1_eco.tcl)
 	$(call step,a1_4_compare,$(PYROAD) flow/scripts/a1_compare.py --before $(A1_BASE)/6_final.odb --plan $(A1_BUILD)/a1_plan.tsv \
-	  --after $(A1_BUILD)/6_a1_eco.odb --report $(A1_REPORTS)/a1_base_layers.txt)
+	  --after $(A1_BUILD)/6_a1_route_1.odb --report $(A1_REPORTS)/a1_base_layers_1.txt \
+	  --landings-moved $(A1_BUILD)/a1_landings_moved_1.txt --changed $(A1_BUILD)/a1_changed_1.txt)
+	last=1; \
+	for pass in $$(seq 2 $(A1_PASSES)); do \
+	  [ -s $(A1_BUILD)/a1_landings_moved_$$last.txt ] || break; \
+	  sort -u $(A1_BUILD)/a1_changed_*.txt > $(A1_BUILD)/a1_locked_$$pass.txt; \
+	  $(call step,a1_2_landing_$$pass,$(PYROAD) flow/scripts/a1_landing.py --database $(A1_BASE)/6_final.odb \
+	    --plan $(A1_BUILD)/a1_plan.tsv --current $(A1_BUILD)/6_a1_route_$$last.odb \
+	    --nets $(A1_BUILD)/a1_landings_moved_$$last.txt --lock $(A1_BUILD)/a1_locked_$$pass.txt --tag $$pass \
+	    --tech $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    --cells $(foreach vt,$(VT_LIST) $(REPAIR_VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(vt))_1x_220121a.lef) \
+	    --output $(A1_BUILD)/a1_landing_$$pass.lef --liberty $(A1_BUILD)/a1_landing_$$pass.lib \
+	    --swaps $(A1_BUILD)/a1_landing_$${pass}_swaps.txt --report $(A1_REPORTS)/a1_landing_$$pass.txt); \
+	  $(call step,a1_3_route_$$pass,$(A1_ENV) A1_PASS=$$pass A1_INPUT=$(A1_BUILD)/6_a1_route_$$last.odb A1_PLAN= \
+	    A1_NETS=$(A1_BUILD)/a1_landings_moved_$$last.txt A1_HOLD_NETS=$(A1_HOLD_NETS) A1_LANDING=$(A1_BUILD)/a1_landing_$$pass \
+	    A1_OUTPUT=$(A1_BUILD)/6_a1_route_$$pass.odb $(OPENROAD) flow/a1_eco.tcl); \
+	  $(call step,a1_4_compare_$$pass,$(PYROAD) flow/scripts/a1_compare.py --before $(A1_BASE)/6_final.odb \
+	    --plan $(A1_BUILD)/a1_plan.tsv --after $(A1_BUILD)/6_a1_route_$$pass.odb --report $(A1_REPORTS)/a1_base_layers_$$pass.txt \
+	    --landings-moved $(A1_BUILD)/a1_landings_moved_$$pass.txt --changed $(A1_BUILD)/a1_changed_$$pass.txt); \
+	  last=$$pass; \
+	done; \
+	cp $(A1_BUILD)/6_a1_route_$$last.odb $(A1_BUILD)/6_a1_eco.odb; \
+	cp $(A1_REPORTS)/a1_base_layers_$$last.txt $(A1_REPORTS)/a1_base_layers.txt; \
+	cat $(A1_REPORTS)/a1_route_summary_*.txt > $(A1_REPORTS)/a1_route_summary.txt
 	$(call step,a1_5_final,$(A1_ENV) $(OPENROAD) flow/a1_final.tcl)
 	$(call step,a1_6_gds,klayout -zz -r flow/scripts/stream_gds.py -rd def_file=$(A1_BUILD)/6_final.def \
 	  -rd output=$@ -rd platform=$(PLATFORM_DIR) -rd vts="$(VT_LIST) $(REPAIR_VT_LIST)" -rd macros="$(MACROS)")

@@ -1,10 +1,10 @@
 # A1 on the A0 routed database: spare cells connected as the plan says, then the touched nets routed
-# again on M2 to M7. No cell is added, moved or resized, and no wire below M2 is drawn.
+# again on M2 to M7. No cell is added, moved or resized, and no wire below M2 is drawn. A later pass
+# reads the first pass's database and routes again only the nets of A1_NETS, with no plan.
 source flow/setup.tcl
-read_design $::env(A0_DATABASE)
+read_design $::env(A1_INPUT)
 
 set block [ord::get_db_block]
-set out $::env(OUT_DIR)
 set reports $::env(REPORT_DIR)
 # The router's layers, M2 at the bottom, come from here
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -14,7 +14,7 @@ global_route -start_incremental
 # Plan: new nets first, then each pin onto its net. Spare inputs leave their tie net, which is kept
 # from repair (dont_touch), as are the spare gates; both are kept so again afterwards.
 set touched [dict create]
-set channel [open $::env(A1_PLAN)]
+set channel [open [expr {$::env(A1_PLAN) ne "" ? $::env(A1_PLAN) : "/dev/null"}]]
 while {[gets $channel line] >= 0} {
   set fields [split $line \t]
   switch [lindex $fields 0] {
@@ -49,6 +49,16 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
+if {$::env(A1_NETS) ne ""} {
+  set channel [open $::env(A1_NETS)]
+  foreach name [split [string trim [read $channel]] \n] {
+    if {[$block findNet $name] eq "NULL"} {
+      error "a1_eco: no net $name"
+    }
+    dict set touched $name 1
+  }
+  close $channel
+}
 
 # Every touched net loses its wires: a net that gained a pin does not reach it, and one that lost a
 # pin would still run onto it
@@ -69,12 +79,13 @@ global_route -end_incremental -congestion_report_file $reports/a1_congestion.rpt
 # in which a pin that A0 lands on past its end keeps only a piece at A0's via, and every other pin on a
 # touched net is cut back by the via's enclosure (flow/scripts/a1_landing.py). Pin access is found again
 # for the copies, and the cells go back to the kit's masters once the route is done.
-read_lef -library $::env(A1_LANDING)/a1_landing.lef
+set landing $::env(A1_LANDING)
+read_lef -library $landing.lef
 foreach corner $corners {
-  read_liberty -corner $corner $::env(A1_LANDING)/a1_landing.lib
+  read_liberty -corner $corner $landing.lib
 }
 set landed {}
-set channel [open $::env(A1_LANDING)/a1_landing_swaps.txt]
+set channel [open ${landing}_swaps.txt]
 while {[gets $channel line] >= 0} {
   lassign [split $line " "] name copy_name
   set inst [$block findInst $name]
@@ -138,7 +149,8 @@ puts "a1_eco: [llength $held] nets held"
 
 # The router takes the access points found above. With its own pin access it crashed on writing
 # them back beside held nets (signal 11 in updateDbAccessPoints).
-detailed_route -no_pin_access -output_drc $reports/a1_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+set pass $::env(A1_PASS)
+detailed_route -no_pin_access -output_drc $reports/a1_route_drc_$pass.rpt -drc_report_iter_step 5 -verbose 1
 
 foreach entry $held {
   lassign $entry net wire swire guides
@@ -165,26 +177,27 @@ dict for {name master} $landed {
     $iterm clearPrefAccessPoints
   }
 }
-odb::dbLib_destroy [[ord::get_db] findLib a1_landing]
+odb::dbLib_destroy [[ord::get_db] findLib [file tail $landing]]
 
 # The cells that came back from their copies still point at the copies' access points, which the router
 # cannot read again (DRT-1011 in a later session), so pin access is found once more on the kit's masters
 pin_access
 
 set markers 0
-if {[file exists $reports/a1_route_drc.rpt]} {
-  set channel [open $reports/a1_route_drc.rpt]
+if {[file exists $reports/a1_route_drc_$pass.rpt]} {
+  set channel [open $reports/a1_route_drc_$pass.rpt]
   set markers [regexp -all -line {^\s*violation type} [read $channel]]
   close $channel
 }
-set summary [open $reports/a1_route_summary.txt w]
+set summary [open $reports/a1_route_summary_$pass.txt w]
+puts $summary "pass $pass"
 puts $summary "nets routed again                            $rerouted"
 puts $summary "nets held with their A0 wires                [llength $held]"
 puts $summary "router DRC markers after the last iteration  $markers"
 close $summary
 
 # The database is written either way, so that markers can be looked at
-write_db $out/6_a1_eco.odb
+write_db $::env(A1_OUTPUT)
 if {$markers > 0} {
-  error "a1_eco: $markers DRC markers after detailed routing, see $reports/a1_route_drc.rpt"
+  error "a1_eco: $markers DRC markers after detailed routing, see $reports/a1_route_drc_$pass.rpt"
 }

@@ -12,6 +12,8 @@ parser.add_argument("--before", required=True)
 parser.add_argument("--after", required=True)
 parser.add_argument("--plan", help="the plan of a1_plan.py, whose nets are expected to change")
 parser.add_argument("--report", required=True)
+parser.add_argument("--landings-moved", help="written with the nets whose landings past a pin differ from A0's")
+parser.add_argument("--changed", help="written with every net whose wires differ from A0's")
 args = parser.parse_args()
 
 # Orientation of a cell's own shapes, as odb places them
@@ -39,6 +41,7 @@ def m1_shapes(block):
     """M1 wires and the M1 ends of V1 vias on signal nets, every M1 shape of the supply nets, and each signal
     net's wire as a list of its shapes."""
     wires, landings, supply, routes = collections.Counter(), collections.Counter(), collections.Counter(), {}
+    owners = collections.defaultdict(set)
     path, path_shape = odb.dbWirePath(), odb.dbWirePathShape()
     for net in block.getNets():
         for swire in net.getSWires():
@@ -69,12 +72,15 @@ def m1_shapes(block):
                 x, y = path_shape.point.getX(), path_shape.point.getY()
                 for part in via.getBoxes():
                     if part.getTechLayer() is not None and part.getTechLayer().getName() == "M1":
-                        landings[box(x + part.xMin(), y + part.yMin(), x + part.xMax(), y + part.yMax())] += 1
-    return wires, landings, supply, routes
+                        landing = box(x + part.xMin(), y + part.yMin(), x + part.xMax(), y + part.yMax())
+                        landings[landing] += 1
+                        owners[landing].add(net.getName())
+    return wires, landings, supply, routes, owners
 
 
 def pin_shapes(block):
-    """M1 pin shapes of every cell, binned by row, for the landings to be looked up."""
+    """M1 pin shapes of every cell with their instance and pin names, binned by row, for the landings to be looked
+    up."""
     bins = collections.defaultdict(list)
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -92,7 +98,7 @@ def pin_shapes(block):
                     x1, y1 = turn(part.xMax(), part.yMax())
                     shape = box(x0 + dx, y0 + dy, x1 + dx, y1 + dy)
                     for row in range(shape[1] // 1000, shape[3] // 1000 + 1):
-                        bins[row].append(shape)
+                        bins[row].append((shape, inst.getName(), mterm.getName()))
     return bins
 
 
@@ -115,8 +121,8 @@ for kind, names in (("added", added), ("removed", removed), ("moved or resized",
         failures.append(f"{len(names)} cells {kind}, such as {names[0]}")
 
 # M1: no signal wire, and the supply shapes as they were
-wires_before, landings_before, supply_before, routes_before = m1_shapes(before)
-wires_after, landings_after, supply_after, routes_after = m1_shapes(after)
+wires_before, landings_before, supply_before, routes_before, owners_before = m1_shapes(before)
+wires_after, landings_after, supply_after, routes_after, owners_after = m1_shapes(after)
 lines.append(f"M1 signal wires           {sum(wires_before.values())} in A0, {sum(wires_after.values())} in A1")
 lines.append(f"M1 supply shapes          {sum(supply_before.values())} in A0, {sum(supply_after.values())} in A1")
 if wires_before != wires_after:
@@ -141,6 +147,9 @@ changed_nets = sorted(name for name in set(routes_before) | set(routes_after)
 neighbours = [name for name in changed_nets if name not in planned]
 lines.append(f"nets with new wires       {len(changed_nets)}, {len(neighbours)} of them not in the plan")
 lines += [f"  moved by the router: {name}" for name in neighbours]
+if args.changed:
+    with open(args.changed, "w") as output:
+        output.write("".join(f"{name}\n" for name in changed_nets))
 
 # V1 may change, and with it the M1 end of each via that lands on a pin. Those ends are counted, and
 # those that reach past the pin's own M1 are listed, since they change the M1 mask a little.
@@ -149,11 +158,34 @@ new = landings_after - landings_before
 lines.append(f"V1 landings on M1         {sum(landings_before.values())} in A0, {sum(landings_after.values())} in A1, "
              f"{sum(gone.values())} gone, {sum(new.values())} new")
 bins = pin_shapes(after)
-for kind, shapes in (("gone", gone), ("new", new)):
+
+
+def a1_owners(shape):
+    """A1's nets on the pins under the middle of a landing: a landing that is gone must come back on the net that
+    reaches that pin now, which the plan may have changed."""
+    middle_x, middle_y = (shape[0] + shape[2]) // 2, (shape[1] + shape[3]) // 2
+    found = set()
+    for pin, inst_name, pin_name in bins[middle_y // 1000]:
+        if pin[0] <= middle_x <= pin[2] and pin[1] <= middle_y <= pin[3]:
+            net = after.findInst(inst_name).findITerm(pin_name).getNet()
+            if net is not None:
+                found.add(net.getName())
+    return found
+
+
+astray = set()
+for kind, shapes, owners in (("gone", gone, owners_before), ("new", new, owners_after)):
     outside = [shape for shape in shapes
-               if not covered(shape, [pin for row in range(shape[1] // 1000, shape[3] // 1000 + 1) for pin in bins[row]])]
+               if not covered(shape, [pin[0] for row in range(shape[1] // 1000, shape[3] // 1000 + 1)
+                                      for pin in bins[row]])]
     lines.append(f"V1 landings {kind:4s} reaching past the pin's own M1   {len(outside)}")
-    lines += [f"  {shape} dbu" for shape in sorted(outside)]
+    for shape in sorted(outside):
+        nets = (a1_owners(shape) or owners[shape]) if kind == "gone" else owners[shape]
+        lines.append(f"  {shape} dbu on {' '.join(sorted(nets))}")
+        astray |= nets
+if args.landings_moved:
+    with open(args.landings_moved, "w") as output:
+        output.write("".join(f"{name}\n" for name in sorted(astray)))
 
 lines += [f"FAIL {message}" for message in failures]
 lines.append("base layers: " + ("differ" if failures else "M1 and the cells are as in A0"))

@@ -5,7 +5,11 @@ Every cell on a touched net is given a copy of its master of its own. In the cop
 lands on past the pin keeps only a piece around A0's via, on its M2 track, so that the new route lands where A0 did,
 and each other pin on a touched net is cut back at its ends by the via's M1 enclosure. Pins on other nets keep their
 shape, since their A0 wires stay. The copies are written into the build folder at run time, with a pins-only Liberty
-so that timing can follow a master swap."""
+so that timing can follow a master swap.
+
+A later pass takes A1's connections and landings from the last pass's database. Its touched nets are those whose
+landings past a pin still differ from A0's, and each pin on a locked net (one that an earlier pass changed) keeps only
+a piece at its present via, so that the router cannot move that landing again."""
 
 import argparse
 import collections
@@ -24,6 +28,10 @@ parser.add_argument("--output", required=True)
 parser.add_argument("--liberty", required=True)
 parser.add_argument("--swaps", required=True, help="instance and copy, a pair a line")
 parser.add_argument("--report", required=True)
+parser.add_argument("--nets", help="the nets to route again, in place of the plan's (a later pass)")
+parser.add_argument("--current", help="the last pass's database, whose connections and landings are A1's (a later pass)")
+parser.add_argument("--lock", help="nets whose cells keep their pins only at the last pass's landings (a later pass)")
+parser.add_argument("--tag", default="", help="marks a later pass's copies")
 args = parser.parse_args()
 
 ORIENT = {"R0": lambda x, y: (x, y), "R180": lambda x, y: (-x, -y), "MY": lambda x, y: (-x, y),
@@ -70,6 +78,24 @@ for inst_name, pin in moved:
     if net is not None:
         touched.add(net.getName())
 
+# A later pass reads A1's connections from the last pass's database, in which the plan is done
+def names(path):
+    return {line.strip() for line in open(path) if line.strip()} if path else set()
+
+
+current = block
+if args.current:
+    current_db = odb.dbDatabase.create()
+    odb.read_db(current_db, args.current)
+    current = current_db.getChip().getBlock()
+    moved, new_nets = {}, set()
+if args.nets:
+    touched = names(args.nets)
+locked = names(args.lock) - touched
+for name in (touched - new_nets) | locked:
+    if current.findNet(name) is None:
+        fail(f"no net {name}")
+
 
 def a1_net(iterm):
     key = (iterm.getInst().getName(), iterm.getMTerm().getName())
@@ -82,13 +108,14 @@ def signal(iterm):
     return iterm.getMTerm().getSigType() not in ("POWER", "GROUND")
 
 
-# Cells with a pin on a touched net
+# Cells with a pin on a touched or locked net
 chosen = {}
-for name in touched - new_nets:
-    for iterm in block.findNet(name).getITerms():
+for name in (touched - new_nets) | locked:
+    for iterm in current.findNet(name).getITerms():
         chosen[iterm.getInst().getName()] = iterm.getInst()
-for inst_name, _ in moved:
-    chosen[inst_name] = block.findInst(inst_name)
+for (inst_name, _), net_name in moved.items():
+    if net_name in touched:
+        chosen[inst_name] = block.findInst(inst_name)
 
 
 def pin_rects(iterm):
@@ -97,33 +124,39 @@ def pin_rects(iterm):
             if layer.getName() == "M1"]
 
 
-# A0's V1 landings on the chosen cells' pins, found on their nets' wires
-landing_pins = collections.defaultdict(list)
-pins_by_net = collections.defaultdict(list)
-for inst in chosen.values():
-    for iterm in inst.getITerms():
-        if iterm.getNet() is not None and signal(iterm):
-            pins_by_net[iterm.getNet().getName()].append(iterm)
-path, path_shape = odb.dbWirePath(), odb.dbWirePathShape()
-for name, iterms in pins_by_net.items():
-    wire = block.findNet(name).getWire()
-    if wire is None:
-        continue
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    while paths.getNextPath(path):
-        while paths.getNextShape(path_shape):
-            shape = path_shape.shape
-            if not shape.isVia():
-                continue
-            via_master = shape.getTechVia() or shape.getVia()
-            if via_master.getBottomLayer().getName() != "M1":
-                continue
-            x, y = path_shape.point.getX(), path_shape.point.getY()
-            for iterm in iterms:
-                if any(rx0 <= x <= rx1 and ry0 <= y <= ry1 for rx0, ry0, rx1, ry1 in pin_rects(iterm)):
-                    landing_pins[(iterm.getInst().getName(), iterm.getMTerm().getName())].append((x, y))
-                    break
+def landings(source):
+    """V1 landings on the chosen cells' pins in a database, found on their nets' wires."""
+    found = collections.defaultdict(list)
+    pins_by_net = collections.defaultdict(list)
+    for inst_name in chosen:
+        for iterm in source.findInst(inst_name).getITerms():
+            if iterm.getNet() is not None and signal(iterm):
+                pins_by_net[iterm.getNet().getName()].append(iterm)
+    path, path_shape = odb.dbWirePath(), odb.dbWirePathShape()
+    for name, iterms in pins_by_net.items():
+        wire = source.findNet(name).getWire()
+        if wire is None:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        while paths.getNextPath(path):
+            while paths.getNextShape(path_shape):
+                shape = path_shape.shape
+                if not shape.isVia():
+                    continue
+                via_master = shape.getTechVia() or shape.getVia()
+                if via_master.getBottomLayer().getName() != "M1":
+                    continue
+                x, y = path_shape.point.getX(), path_shape.point.getY()
+                for iterm in iterms:
+                    if any(rx0 <= x <= rx1 and ry0 <= y <= ry1 for rx0, ry0, rx1, ry1 in pin_rects(iterm)):
+                        found[(iterm.getInst().getName(), iterm.getMTerm().getName())].append((x, y))
+                        break
+    return found
+
+
+landing_pins = landings(block)
+current_pins = landings(current) if args.current else {}
 
 
 def cut_back(x0, y0, x1, y1):
@@ -147,8 +180,9 @@ def window(centre, start, end):
 
 
 def held(x, y, rects):
-    """The piece of the pin under a via at (x, y) that holds the via on its tracks: as wide as the pin rectangle, long
-    enough for M1's minimum area, and clear of the tracks next to it, inside the pin where it can be."""
+    """The piece of the pin under a via at (x, y) that holds the via in place: as wide as the pin rectangle, long
+    enough for M1's minimum area, and on an upright pin clear of the M2 tracks next to it, inside the pin where it
+    can be."""
     under = [rect for rect in rects if rect[0] <= x <= rect[2] and rect[1] <= y <= rect[3]]
     if not under:
         fail(f"no pin rectangle under the landing at ({x}, {y})")
@@ -157,9 +191,11 @@ def held(x, y, rects):
         x0, y0, x1, y1 = upright[0]
         low, high = window(y, y0, y1)
         return x0, low, x1, high
+    # Along a level piece the via may take any place, so the piece is centred on it, past the pin's end where the pin
+    # is shorter than the piece
     x0, y0, x1, y1 = under[0]
-    low, high = window(x, x0, x1)
-    return low, y0, high, y1
+    low = min(max(x - length // 2, x0), x1 - length) if x1 - x0 >= length else x - length // 2
+    return low, y0, low + length, y1
 
 
 def to_master(inst, x, y):
@@ -227,16 +263,23 @@ for index, (inst_name, inst) in enumerate(sorted(chosen.items())):
     master = inst.getMaster().getName()
     if master not in texts:
         fail(f"no cell {master} in the cell LEFs")
-    copy = f"{master}_A1LAND_{index}"
+    copy = f"{master}_A1LAND{args.tag}_{index}"
     shapes = {}
+    # Pins of one cell on one net (a spare's tied inputs) are not locked, since pin access would then give each its own via
+    sharing = collections.Counter(iterm.getNet().getName() for iterm in inst.getITerms() if iterm.getNet() is not None)
     for iterm in inst.getITerms():
         if not signal(iterm):
             continue
         pin = iterm.getMTerm().getName()
         landings = landing_pins.get((inst_name, pin))
+        rects = pin_rects(iterm)
+        if iterm.getNet() is not None and iterm.getNet().getName() in locked and (inst_name, pin) in current_pins \
+                and sharing[iterm.getNet().getName()] == 1:
+            shapes[pin] = [master_rect(inst, held(x, y, rects)) for x, y in sorted(set(current_pins[(inst_name, pin)]))]
+            counts["pins locked at their landings"] += 1
+            continue
         if not (a1_net(iterm) in touched or iterm.getNet() is not None and iterm.getNet().getName() in touched):
             continue
-        rects = pin_rects(iterm)
         past = sorted({(x, y) for x, y in landings or []
                        if not covered((x - half_x, y - half_y, x + half_x, y + half_y), rects)})
         if past:
@@ -278,7 +321,7 @@ with open(args.liberty, "w") as output:
 with open(args.swaps, "w") as output:
     output.write("".join(swaps))
 summary = [f"touched nets                      {len(touched)}",
-           f"cells on landing copies           {len(swaps)} of {len(chosen)} on touched nets"]
+           f"cells on landing copies           {len(swaps)} of {len(chosen)} on touched or locked nets"]
 summary += [f"{kind:34s}{count}" for kind, count in sorted(counts.items())]
 with open(args.report, "w") as output:
     output.write("\n".join(summary) + "\n")
