@@ -363,7 +363,7 @@ on ``issue`` fail the proof, as they should. No bench, gate-level, four-state, s
      - Timing: the spare's D is two gates and a route after the count registers' D, the loop's latest point.
      - medium
      - The count registers' D pins had about 305 ps to spare at SS in full-07.
-     - A1 sign-off timing at SS and FF (run a1-06: setup +12.0 ps at SS, hold +5.1 ps at FF)
+     - A1 sign-off timing at SS and FF (runs a1-06 and a1-07: setup +12.0 ps at SS, hold +5.1 ps at FF)
    * - C7
      - The D logic is right only if the count registers' D pins carry the count in true polarity.
      - medium

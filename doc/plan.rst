@@ -540,7 +540,7 @@ differ from A0's, counting a landing that is gone against the net that now reach
 those nets' wires and routes them again on landing copies as above. In the same pass, every pin on a net that an
 earlier pass changed keeps only a piece at its present via, so that a net moved once cannot wander again. Two pins of
 one cell on one net are left whole, for the reason given above. The passes stop when no landing differs, after four
-at most.
+at most. In run a1-07 the second pass left none, and A1's M1 equals A0's shape for shape.
 
 Gate estimate
 ~~~~~~~~~~~~~

@@ -34,4 +34,4 @@ pge_a1,power_mw,110.159
 pge_a1,setup_slack_ns,0.012031
 pge_a1,synth_cells,40957
 pge_a1,timed_endpoints,44366
-pge_a1,wire_length_um,640412
+pge_a1,wire_length_um,640410

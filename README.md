@@ -22,14 +22,17 @@ missed by 71.3 ps at SS, and its M1 differed from A0's by 73 landing slivers.
 
 ## A1 after the release
 
-At 6919032, `make a1 a1-signoff RECORD=--record THREADS=8` in a fresh clone rebuilt A1 on release 1.0's A0 database
-(run a1-06). Change 1 now reads its count test from a register of its own, built on a spare flip-flop, and the touched
-nets are routed on landing copies of their cells, which keep V1 landings inside the pins or on A0's own landings.
-**A1 passes every check of the sign-off command but the frozen M1 count** (28 checks, setup +12.0 ps at SS, hold +5.1
-ps at FF). **A1 is still not signed off**: the verdict is SIGNOFF OPEN on that one pending item. The frozen check
-counts each new VIA12 under M1 (68 of them, which a metal-only change on this kit cannot avoid), and A1's M1 mask
-differs from A0's by 6 small V1 enclosures on three nets that the router moved beside the touched ones
-(0.001 um2, `tests/base_layers.py`). The A0 database and release 1.0 are unchanged.
+At 5df05e8, `make a1 a1-signoff RECORD=--record THREADS=8` in a fresh clone rebuilt A1 on release 1.0's A0 database
+(run a1-07). Change 1 reads its count test from a register of its own, built on a spare flip-flop. The touched nets
+are routed on landing copies of their cells, which keep each V1 landing inside its pin or on A0's own landing, and the
+route is repeated for any net whose landing still differs (two passes were needed). **A1's M1 and every layer below it
+now equal A0's, shape for shape** (`tests/base_layers.py`), and A1 passes every check of the sign-off command but the
+frozen M1 count (28 checks, setup +12.0 ps at SS, hold +5.1 ps at FF). **A1 is still not signed off**: the verdict is
+SIGNOFF OPEN on that one pending item. The frozen check counts each new VIA12 as a change of M1 (63 of them), even
+though its M1 enclosure lies inside the pin or on A0's landing. A metal-only change on this kit cannot avoid new VIA12s,
+because every cell pin is on M1 and no used spare output had a landing in A0, and the statement of work lets M2 and
+above and their vias change. The item therefore stays in `signoff/pending` as a fault of the check (a `tool:` row),
+and the base-layer check stands in for it. The A0 database and release 1.0 are unchanged.
 
 ## Targets and results
 
@@ -42,27 +45,27 @@ select). The outline is frozen in the locked limits: core 208.224 x 138.240 um, 
 
 | target (specification) | A0: measured | A1: measured | run |
 |---|---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | setup +13.4 ps, every mode and corner | +12.0 ps at SS, +161.3 at TT, +200.8 at FF (a1-04: -71.3 ps at SS) | full-07, a1-06 |
-| hold at FF, 8 ps uncertainty | +5.1 ps | +5.1 ps | full-07, a1-06 |
-| port budgets: AXI 400 ps, stream 450 ps, APB 5 ns, from the mean clock arrival | pass; port skew 19.3 ps of 50 at SS | pass; port skew 19.2 ps | full-07, a1-06 |
-| modes `func` and `shift` at 100 MHz, full scan, clock gating | both modes timed; 8 chains flush through the final netlist | 8 chains flush, with the 4 used spare flip-flops | full-07, a1-06 |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | setup +13.4 ps, every mode and corner | +12.0 ps at SS, +161.3 at TT, +201.1 at FF (a1-04: -71.3 ps at SS) | full-07, a1-07 |
+| hold at FF, 8 ps uncertainty | +5.1 ps | +5.1 ps | full-07, a1-07 |
+| port budgets: AXI 400 ps, stream 450 ps, APB 5 ns, from the mean clock arrival | pass; port skew 19.3 ps of 50 at SS | pass; port skew 19.2 ps | full-07, a1-07 |
+| modes `func` and `shift` at 100 MHz, full scan, clock gating | both modes timed; 8 chains flush through the final netlist | 8 chains flush, with the 4 used spare flip-flops | full-07, a1-07 |
 | outline about 3:2, 48% starting utilization, die at most 30,301 um2 | core 208.2 x 138.2 um (1.51:1), 47.7% at floorplan, die 30,300 um2 | same outline, pins and placement | full-07 |
-| clock insertion at most 350 ps, every corner | 335.5 ps at SS, 267.7 at TT, 234.0 at FF, both modes (own check, sign-off parasitics) | 335.6, 268.8, 235.0 ps | full-07, a1-06 |
-| clock skew at most 80 ps | 75.5 ps at SS, 54.9 at TT, 48.8 at FF, both modes (own check) | 74.8, 55.5, 49.4 ps | full-07, a1-06 |
-| clock pin slew at TT at most 60 ps (sign-off limit) | 59.8 ps | 59.8 ps | full-07, a1-06 |
-| signals on M1 to M7, M8 and M9 for power | routing passes with signals on M2 to M7; DRC 0 markers beyond the stock rules; LVS passes | DRC, LVS, routing pass | full-07, a1-06 |
-| slew and capacitance limits | pass, worst slew 313.6 ps of 320 at SS | pass, worst slew 313.9 ps | full-07, a1-06 |
-| static IR drop within 2% per rail | 1.10% on VDD, 1.19% on VSS, at the 40 um bump sites | 1.07% and 1.16% | full-07, a1-06 |
-| SLVT at most 25% of cells | 8.82% | 8.82% | full-07, a1-06 |
-| spare cells within 2% of cell area in every region | 0.47 to 1.11% in each of 6 regions | spares record (`runs/a1-06/spares_record.txt`, from `tests/spares_record.py`): 32 used (6 for change 1, 26 for change 2), the rest left | full-07, a1-06 |
-| `bench_out_beats_per_kcycle` at least 990 | 997 | 997; 997 at 108 cycles of read latency, 960 at 120 | full-07, a1-06 |
-| `bench_tile_to_out_cycles` at most 13 | 8 | 8 | full-07, a1-06 |
-| about 50,000 cells (estimate) | 41,014 at synthesis, so the planned size is corrected to about 41,000; 49,092 routed | 0 cells added, removed, moved or resized | full-07, a1-06 |
-| coverage 90% of lines and branches | 98.2% and 98.0% | 98.2% and 98.0% | full-07, a1-06 |
-| mutants: 26 of 30, and 14 of 20 in control | 30 of 30, and 19 of 20 | 30 of 30, and 19 of 20 (the same survivor as in A0) | full-07, a1-06 |
-| equivalence of the final netlist with its synthesis and with the RTL | both pass | both pass, against the patched RTL | full-07, a1-06 |
-| A1 base layers equal to A0's | | **M1 differs** by 6 V1-landing slivers (0.001 um2, a1-04: 73); layers below M1 equal | a1-06 |
-| power in the workload window | 124.6 mW (90 mW of it in the SRAMs, typical-only models, so an estimate) | 110.2 mW on A1's workload run | full-07, a1-06 |
+| clock insertion at most 350 ps, every corner | 335.5 ps at SS, 267.7 at TT, 234.0 at FF, both modes (own check, sign-off parasitics) | 335.6, 268.8, 235.0 ps | full-07, a1-07 |
+| clock skew at most 80 ps | 75.5 ps at SS, 54.9 at TT, 48.8 at FF, both modes (own check) | 74.8, 55.5, 49.4 ps | full-07, a1-07 |
+| clock pin slew at TT at most 60 ps (sign-off limit) | 59.8 ps | 59.8 ps | full-07, a1-07 |
+| signals on M1 to M7, M8 and M9 for power | routing passes with signals on M2 to M7; DRC 0 markers beyond the stock rules; LVS passes | DRC, LVS, routing pass | full-07, a1-07 |
+| slew and capacitance limits | pass, worst slew 313.6 ps of 320 at SS | pass, worst slew 313.9 ps | full-07, a1-07 |
+| static IR drop within 2% per rail | 1.10% on VDD, 1.19% on VSS, at the 40 um bump sites | 1.07% and 1.16% | full-07, a1-07 |
+| SLVT at most 25% of cells | 8.82% | 8.82% | full-07, a1-07 |
+| spare cells within 2% of cell area in every region | 0.47 to 1.11% in each of 6 regions | spares record (`runs/a1-07/spares_record.txt`, from `tests/spares_record.py`): 32 used (6 for change 1, 26 for change 2), the rest left | full-07, a1-07 |
+| `bench_out_beats_per_kcycle` at least 990 | 997 | 997; 997 at 108 cycles of read latency, 960 at 120 | full-07, a1-07 |
+| `bench_tile_to_out_cycles` at most 13 | 8 | 8 | full-07, a1-07 |
+| about 50,000 cells (estimate) | 41,014 at synthesis, so the planned size is corrected to about 41,000; 49,092 routed | 0 cells added, removed, moved or resized | full-07, a1-07 |
+| coverage 90% of lines and branches | 98.2% and 98.0% | 98.2% and 98.0% | full-07, a1-07 |
+| mutants: 26 of 30, and 14 of 20 in control | 30 of 30, and 19 of 20 | 30 of 30, and 19 of 20 (the same survivor as in A0) | full-07, a1-07 |
+| equivalence of the final netlist with its synthesis and with the RTL | both pass | both pass, against the patched RTL | full-07, a1-07 |
+| A1 base layers equal to A0's | | equal: M1 and every layer below it, shape for shape (own check `tests/base_layers.py`; a1-06: 6 M1 shapes differed, a1-04: 73). The sign-off command's frozen check counts 63 new VIA12s as M1 changes and stays open (`tool:` row) | a1-07 |
+| power in the workload window | 124.6 mW (90 mW of it in the SRAMs, typical-only models, so an estimate) | 110.2 mW on A1's workload run | full-07, a1-07 |
 
 ## Status
 
@@ -72,16 +75,14 @@ stage, and `make signoff`, which builds A0 and A1, runs both sign-off configurat
 views of both revisions. A0 passes the sign-off command, its release bars and every own check from an empty build
 folder at one commit (full-07): the designed clock trunk, balanced on extraction, meets insertion and skew at every
 corner in both modes; setup, hold and slew pass after the post-route repair rounds. A1's two changes on spare cells
-pass every check of the sign-off command except the frozen M1 count (a1-06).
+pass every check of the sign-off command except the frozen M1 count, and A1's base layers, M1 included, equal A0's
+(a1-07). CI runs the flow through global placement, legalized without timing repair.
 
 Open:
-- **A1 frozen M1** (`signoff/pending`, a1-06): the frozen check counts every new VIA12 under M1 (68). Every cell pin
-  is on M1 and no used spare output had a landing in A0, so a metal-only change on this kit adds VIA12s, whose M1
-  enclosures lie inside the pins. The M1 mask itself (`tests/base_layers.py`, `make a1-base-layers`) differs from
-  A0's by 6 V1 enclosures that reach past a pin (0.001 um2), all on three nets that the router moved beside the touched
-  ones; copying A0's wires back onto them gives shorts in the router's own check. Holding those nets too (a second
-  route pass with the nets that the first one moved) is the next step. A1's base layers therefore do not yet fully
-  match A0's, and A1 is not signed off.
+- **A1 frozen M1** (`signoff/pending`, a1-07): the frozen check counts every new VIA12 as a change of M1 (63). A
+  metal-only change on this kit needs them, since every cell pin is on M1 and no used spare output had a landing in A0.
+  The M1 mask itself is unchanged (`tests/base_layers.py`, `make a1-base-layers`), so the item is listed as a fault of
+  the check (`tool:`), with that own check standing in. A1 is therefore not signed off.
 - In full-07, `make signoff` exited with an error: besides A1's open items, A1's first ECO route was stopped for lack of
   memory when a second sign-off run was started by hand beside it, and A1's views were written afterwards by `make
   a1-views` in the same clone (a1-04).
