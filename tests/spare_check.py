@@ -6,6 +6,7 @@ import re
 import sys
 
 import odb
+from spare_regions import REGIONS as regions, clock_root, driver, region_finder
 
 parser = argparse.ArgumentParser()
 parser.add_argument("database")
@@ -21,31 +22,10 @@ block = db.getChip().getBlock()
 failures = []
 
 # Regions of the floorplan, bounded by the SRAM rows
-core = block.getCoreArea()
-srams = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
-tile = [inst.getBBox() for inst in srams if inst.getMaster().getName() == "fakeram_256x64"]
-mask = [inst.getBBox() for inst in srams if inst.getMaster().getName() == "fakeram_256x128"]
-if len(tile) != 8 or len(mask) != 4:
-    print(f"FAIL expected 8 tile banks and 4 mask banks, found {len(tile)} and {len(mask)}")
+region_of, error = region_finder(block)
+if error:
+    print(f"FAIL {error}")
     sys.exit(1)
-tile_x0, tile_x1 = min(b.xMin() for b in tile), max(b.xMax() for b in tile)
-mask_x0, mask_x1 = min(b.xMin() for b in mask), max(b.xMax() for b in mask)
-middle_y = (min(b.yMin() for b in mask) + max(b.yMax() for b in mask)) // 2
-
-
-def region_of(inst):
-    box = inst.getBBox()
-    x = min(max((box.xMin() + box.xMax()) // 2, core.xMin()), core.xMax() - 1)
-    y = (box.yMin() + box.yMax()) // 2
-    if x < tile_x0:
-        return "west"
-    if x < tile_x1:
-        return "tile"
-    if x < mask_x0:
-        return "mask_channel"
-    if x < mask_x1:
-        return "mask_north" if y >= middle_y else "southeast"
-    return "east"
 
 
 # Cell and spare area per region, and the kinds of spare in each
@@ -80,25 +60,6 @@ for region in regions:
         failures.append(f"spares are {share:.2f}% of the cell area in {region}, over {args.share:g}%")
     if not cluster <= kinds[region]:
         failures.append(f"no spare {', '.join(sorted(cluster - kinds[region]))} in {region}")
-
-
-def driver(net):
-    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
-
-
-def clock_root(net):
-    """The port behind a clock net through buffers and inverters, or why there is none."""
-    for _ in range(64):
-        if net.getName() in ("clk", "pclk") and net.getBTerms():
-            return net.getName(), None
-        source = driver(net)
-        if source is None:
-            return None, f"net {net.getName()} has no driver"
-        master = source.getInst().getMaster().getName()
-        if not re.match(r"^(BUF|INV|CKINV|HB)", master):
-            return None, f"{source.getInst().getName()} ({master}) lies on the way"
-        net = source.getInst().findITerm("A").getNet()
-    return None, "the clock path has no end"
 
 
 # Spare flip-flops on ungated leaves, clk in every region and pclk only in the APB region
