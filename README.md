@@ -93,7 +93,9 @@ Open:
 - One mutant survives in control logic (`runs/function-01.rst`); it is implied by the term beside it, so no test can
   reach it.
 - The clock network walk stands in three scripts (`flow/clock_report.tcl`, `flow/eco_clock.tcl` and the own check
-  `tests/clock_check.tcl`).
+  `tests/clock_check.tcl`). The own check keeps a walk of its own, so that it shares no code with the flow that it
+  checks. Merging the two flow copies changes the inputs of A0's clock stages, and was left until a full A0 rebuild can
+  confirm the same database.
 
 ## Building and testing
 
