@@ -97,6 +97,30 @@ Own checks
 
 ``make a1 a1-signoff`` ended with exit status 0.
 
+Frozen group run again
+----------------------
+
+On 2026-12-26, to see whether the ``tool:`` row still holds, ``signoff run signoff/pge_a1.toml --only frozen`` ran
+once more in a1-07's clone on its database, with the same command (1.6d)::
+
+    OPEN  frozen       7 of 8 items passed
+            fail layer/M1: 63 changes: _00351_ (VIA12 new at 130.977 13.545), _00381_ (VIA12 new at 156.519 28.935),
+                           ... and 58 more
+    SIGNOFF PARTIAL pge_a1 (not signed off): 0 passed; open: frozen
+
+The row stays. ``flow/scripts/a1_compare.py`` now also sorts each new V1 landing by the pin under it; run at the
+commit that added it, on a1-07's two databases::
+
+    V1 landings on M1         147171 in A0, 147199 in A1, 81 gone, 109 new
+    V1 landings new  reaching past the pin's own M1   0
+    V1 landings new  on a pin that A0 reached elsewhere   81
+    V1 landings new  on a pin that A0 did not reach       28
+      spare_10_inv/Y ... spare_3_inv/Y (the outputs of the 28 used spare gates)
+
+The 28 are unavoidable on the released A0, since no A0 wire reaches a spare gate's output. The 81 lie inside their
+pins, so only the V1 cut moved. Holding them at A0's landing as well was not run as a pass: the plan ("Routing the
+changes") gives why only landings past a pin are held, and it would leave the 28.
+
 Open
 ----
 

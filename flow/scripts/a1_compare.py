@@ -183,6 +183,34 @@ for kind, shapes, owners in (("gone", gone, owners_before), ("new", new, owners_
         nets = (a1_owners(shape) or owners[shape]) if kind == "gone" else owners[shape]
         lines.append(f"  {shape} dbu on {' '.join(sorted(nets))}")
         astray |= nets
+
+
+def middle(shape):
+    return (shape[0] + shape[2]) // 2, (shape[1] + shape[3]) // 2
+
+
+def pins_under(point):
+    return [(pin, inst_name, pin_name) for pin, inst_name, pin_name in bins[point[1] // 1000]
+            if pin[0] <= point[0] <= pin[2] and pin[1] <= point[1] <= pin[3]]
+
+
+# Each new landing by the pin under it: a pin that A0 reached elsewhere could have kept A0's landing, while a pin
+# that A0 did not reach (a used spare's output) needs a new one.
+reached = set()
+for shape in landings_before:
+    for pin, inst_name, pin_name in pins_under(middle(shape)):
+        reached.add((inst_name, pin_name))
+elsewhere, unreached = 0, []
+for shape in sorted(new.elements()):
+    under = pins_under(middle(shape))
+    if any(key in reached for key in ((inst_name, pin_name) for _, inst_name, pin_name in under)):
+        elsewhere += 1
+    else:
+        unreached.append(" ".join(sorted({f"{inst_name}/{pin_name}" for _, inst_name, pin_name in under}))
+                         or f"{shape} dbu on no pin")
+lines.append(f"V1 landings new  on a pin that A0 reached elsewhere   {elsewhere}")
+lines.append(f"V1 landings new  on a pin that A0 did not reach       {len(unreached)}")
+lines += [f"  {pin}" for pin in unreached]
 if args.landings_moved:
     with open(args.landings_moved, "w") as output:
         output.write("".join(f"{name}\n" for name in sorted(astray)))

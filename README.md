@@ -30,7 +30,7 @@ now equal A0's, shape for shape** (`tests/base_layers.py`), and A1 passes every 
 frozen M1 count (28 checks, setup +12.0 ps at SS, hold +5.1 ps at FF). **A1 is still not signed off**: the verdict is
 SIGNOFF OPEN on that one pending item. The frozen check counts each new VIA12 as a change of M1 (63 of them), even
 though its M1 enclosure lies inside the pin or on A0's landing. A metal-only change on this kit cannot avoid new VIA12s,
-because every cell pin is on M1 and no used spare output had a landing in A0, and the statement of work lets M2 and
+because every cell pin is on M1 and no A0 wire reaches a used spare gate's output (28 of the 109 new landings), and the statement of work lets M2 and
 above and their vias change. The item therefore stays in `signoff/pending` as a fault of the check (a `tool:` row),
 and the base-layer check stands in for it. The A0 database and release 1.0 are unchanged.
 
@@ -81,7 +81,7 @@ clone of f265025 (33 before).
 
 Open:
 - **A1 frozen M1** (`signoff/pending`, a1-07): the frozen check counts every new VIA12 as a change of M1 (63). A
-  metal-only change on this kit needs them, since every cell pin is on M1 and no used spare output had a landing in A0.
+  metal-only change on this kit needs them, since every cell pin is on M1 and no A0 wire reaches a used spare gate's output. Run again on a1-07's database, the check gives the same count.
   The M1 mask itself is unchanged (`tests/base_layers.py`, `make a1-base-layers`), so the item is listed as a fault of
   the check (`tool:`), with that own check standing in. A1 is therefore not signed off.
 - In full-07, `make signoff` exited with an error: besides A1's open items, A1's first ECO route was stopped for lack of
