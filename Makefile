@@ -119,7 +119,7 @@ $(STAMPS)/legal.sha: $(OUT)/4_3_scan.odb FORCE
 
 $(STAMPS)/cts.sha: $(OUT)/4_place.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/scripts/split_clock_gates.py flow/scripts/scan_enable_tree.py flow/cts.tcl flow/repair.tcl flow/report.tcl \
-	  flow/clock_report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(CLOCK_GATE_GROUP) $(CLOCK_GATE_SPAN) $(CLOCK_GATE_CELL) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_TAPS) $(CLOCK_TRUNK_BUFFER) $(CLOCK_TAP_BUFFER) $(CLOCK_TAP_STEP) $(CLOCK_TREE_ARGS) $(HOLD_MARGIN) $(SCAN_ENABLE_BUFFER) $(SCAN_ENABLE_LEAF) $(SCAN_ENABLE_SPAN))
+	  flow/clock_report.tcl flow/clock_walk.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(CLOCK_GATE_GROUP) $(CLOCK_GATE_SPAN) $(CLOCK_GATE_CELL) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_TAPS) $(CLOCK_TRUNK_BUFFER) $(CLOCK_TAP_BUFFER) $(CLOCK_TAP_STEP) $(CLOCK_TREE_ARGS) $(HOLD_MARGIN) $(SCAN_ENABLE_BUFFER) $(SCAN_ENABLE_LEAF) $(SCAN_ENABLE_SPAN))
 
 $(STAMPS)/groute.sha: $(OUT)/5_cts.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/global_route.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(ROUTE_ADJUSTMENT) $(ROUTE_HOLD_MARGIN))
@@ -134,10 +134,10 @@ $(STAMPS)/slew.sha: $(OUT)/6_3_eco.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_slew.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN))
 
 $(STAMPS)/clock.sha: $(OUT)/6_3_slew.odb FORCE
-	$(call hash_inputs,$< flow/setup.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(CLOCK_SKEW_GOAL))
+	$(call hash_inputs,$< flow/setup.tcl flow/extract.tcl flow/eco_clock.tcl flow/clock_walk.tcl flow/eco.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(CLOCK_SKEW_GOAL))
 
 $(STAMPS)/final.sha: $(OUT)/6_3_clock.odb FORCE
-	$(call hash_inputs,$< flow/setup.tcl flow/final.tcl flow/report.tcl flow/clock_report.tcl flow/scripts/stream_gds.py constraints/pge_func.sdc,$(REPAIR_VT_LIST))
+	$(call hash_inputs,$< flow/setup.tcl flow/final.tcl flow/report.tcl flow/clock_report.tcl flow/clock_walk.tcl flow/scripts/stream_gds.py constraints/pge_func.sdc,$(REPAIR_VT_LIST))
 
 # A step's log goes to its file, and its end to the terminal when the step fails
 define step
@@ -257,7 +257,7 @@ views: $(OUT)/6_final.gds
 	ls -l $(VIEWS)
 
 # Insertion delay, skew and clock pin slew of a database at each corner, one corner a session
-$(REPORTS)/%_clock_slow.txt: $(OUT)/%.odb flow/clock_report.tcl
+$(REPORTS)/%_clock_slow.txt: $(OUT)/%.odb flow/clock_report.tcl flow/clock_walk.tcl
 	for corner in slow typical fast; do \
 	  CORNERS=$$corner STAGE=$* REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/clock_report.tcl \
 	    > $(LOGS)/$*_clock_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/$*_clock_$$corner.log; exit 1; }; \

@@ -13,38 +13,17 @@ if {[string match 6_* $stage]} {
 }
 
 # The clock network, walked from the ports through tree buffers, inverters and clock gates
+source flow/clock_walk.tcl
 set block [ord::get_db_block]
 set sinks {}
 set network {}
 foreach root {clk pclk} {
-  set pending [list [$block findNet $root]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
-      lappend network $pin
-      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-          lappend network "[$inst getName]/Y"
-        }
-      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set output [[$inst findITerm GCLK] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-          lappend network "[$inst getName]/GCLK"
-        }
-      } else {
-        dict lappend sinks $root $pin
-        if {[string match *u_staging.* $pin]} {
-          dict lappend sinks staging $pin
-        }
-      }
+  set walk [clock_walk [$block findNet $root]]
+  dict set sinks $root [dict get $walk sinks]
+  lappend network {*}[dict get $walk network]
+  foreach pin [dict get $walk sinks] {
+    if {[string match *u_staging.* $pin]} {
+      dict lappend sinks staging $pin
     }
   }
 }

@@ -23,35 +23,7 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 read_spef $out/$input.spef
 set block [ord::get_db_block]
 
-# Sinks below a net through buffers, inverters and clock gates
-proc sinks_below {net} {
-  set found {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set output ""
-      if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-        set output Y
-      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set output GCLK
-      }
-      if {$output eq ""} {
-        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-        continue
-      }
-      set next [[$inst findITerm $output] getNet]
-      if {$next ne "NULL"} {
-        lappend pending $next
-      }
-    }
-  }
-  return $found
-}
+source flow/clock_walk.tcl
 
 # Each tap's root and the buffers ahead of it, from the spine down
 set spine [$block findNet clk_spine]
@@ -74,7 +46,7 @@ foreach iterm [$spine getITerms] {
   }
   set late -1e9
   set early 1e9
-  foreach pin [sinks_below [[$root findITerm Y] getNet]] {
+  foreach pin [dict get [clock_walk [[$root findITerm Y] getNet]] sinks] {
     set arrival [get_property [get_pins $pin] arrival_max_rise]
     set late [expr {max($late, $arrival)}]
     set early [expr {min($early, $arrival)}]

@@ -92,10 +92,10 @@ Open:
   margin; the repair rounds after it take back the 30 ps that routing costs.
 - One mutant survives in control logic (`runs/function-01.rst`); it is implied by the term beside it, so no test can
   reach it.
-- The clock network walk stands in three scripts (`flow/clock_report.tcl`, `flow/eco_clock.tcl` and the own check
-  `tests/clock_check.tcl`). The own check keeps a walk of its own, so that it shares no code with the flow that it
-  checks. Merging the two flow copies changes the inputs of A0's clock stages, and was left until a full A0 rebuild can
-  confirm the same database.
+- The flow's clock report and clock balance stage share one walk of the clock network (`flow/clock_walk.tcl`); the
+  own check `tests/clock_check.tcl` keeps a walk of its own, so that it shares no code with the flow that it checks.
+  The shared walk gave the same clock report and the same tap arrivals as the two copies it replaced, on release 1.0's
+  databases; run full-08 rebuilds A0 with it.
 
 ## Building and testing
 
