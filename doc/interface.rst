@@ -298,7 +298,9 @@ one input beat and gives one output beat every cycle. Two figures are defined fo
 ``tile_to_out_cycles``
   Over the tiles that complete without contention, the largest number of cycles from the handshake of a tile's last R beat
   to the handshake of the tile's first output beat. At most 13. A tile completes without contention when the staging
-  array is empty and the sink ready through the 16 cycles before its last R beat.
+  array is empty, the sink is ready through the 16 cycles before its last R beat, and the sink stays ready from that
+  beat to the tile's first output beat, since a sink that holds ``out_ready`` low delays that handshake by as long as
+  it likes.
 
 In revision A1 a tile's first burst waits for four free IDs, so the full rate holds up to a read latency of about 110
 cycles. The A1 testbench's ``workload`` run repeats its pass of 23 tiles at 108 and at 120 cycles and gives 997 and 960

@@ -10,7 +10,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
  
    // Clocks and resets
    real         clk_period = 1.0;
-@@ -371,6 +373,7 @@
+@@ -373,6 +375,7 @@
    function automatic void expect_walk(int first);
      descriptor_t d;
      tile_t t;
@@ -18,7 +18,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      for (int entry = first; entry < 64; entry++) begin
        d = list_descriptor(entry);
        for (int k = 0; k <= int'(d.tiles); k++) begin
-@@ -458,27 +461,68 @@
+@@ -460,27 +463,68 @@
        fail("STATUS.BUSY still set after the last beat left");
    endtask
  
@@ -95,7 +95,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
    endtask
  
    // Polls a core-side register until the APB side sees the core out of reset
-@@ -496,6 +540,24 @@
+@@ -498,6 +542,24 @@
        fail("core-side registers still refused after the core reset");
    endtask
  
@@ -120,7 +120,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
    task automatic core_reset_pulse(real length);
      rst_n = 1'b0;
      #(length);
-@@ -664,6 +726,9 @@
+@@ -666,6 +728,9 @@
      STEP_WAIT_IDLE,
      STEP_CHECK_MASK_WORD,
      STEP_RESET_TRIAL,
@@ -130,7 +130,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      STEP_CHECK_BUSY
    } step_t;
  
-@@ -705,6 +770,9 @@
+@@ -707,6 +772,9 @@
        STEP_WAIT_IDLE: serve_wait_idle();
        STEP_CHECK_MASK_WORD: serve_check_mask_word(step_argument[0], step_argument[1]);
        STEP_RESET_TRIAL: serve_reset_trial(step_argument[0], 16'(step_argument[1]), step_argument[2]);
@@ -140,7 +140,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
        default: begin
          serve_check_status_busy(flag);
          step_result = flag;
-@@ -769,6 +837,18 @@
+@@ -771,6 +839,18 @@
      busy = step_result != 0;
    endtask
  
@@ -159,7 +159,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
    // Tests
  
    task automatic test_workload();
-@@ -791,11 +871,39 @@
+@@ -793,11 +873,39 @@
      $display("FIGURE workload_start_ns %0d", int'(start_time));
      $display("FIGURE workload_end_ns %0d", int'(sink.last_beat_time));
      $display("workload: %0d beats over %0d cycles, %0d uncontended tiles", sink.beats_total, span, uncontended_tiles);
@@ -199,7 +199,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
    endtask
  
    task automatic test_random();
-@@ -831,6 +939,134 @@
+@@ -833,6 +941,134 @@
        fail("random traffic reached no error response, interleaving or reordering");
    endtask
  
@@ -334,7 +334,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
    task automatic test_first_tile();
      descriptor_t d;
      load_mask_bank(0);
-@@ -855,6 +1091,8 @@
+@@ -857,6 +1093,8 @@
      write_descriptor(5, d);
      run_walk(5);
      finish_walk();
@@ -343,7 +343,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
    endtask
  
    // Tiles A, B, C: one burst of B is held until C's first beat, and C waits until A has left
-@@ -1046,6 +1284,29 @@
+@@ -1048,6 +1286,29 @@
        finish_walk();
      end
  
@@ -373,7 +373,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      // A long core reset: ID still answers, core-side accesses are refused and have no effect
      write_list(60, 32'h0f1e_2d3c);
      begin
-@@ -1086,12 +1347,21 @@
+@@ -1088,12 +1349,21 @@
      wait_idle();
      set_enable(2'b01);
      check_irq(1'b1);
@@ -395,7 +395,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
        write = round != 1;
        address = round == 2 ? INT_ENABLE_ADDRESS : mask_address(2, 7, round % 4);
        new_value = round == 2 ? 32'h3 : random_word();
-@@ -1107,8 +1377,8 @@
+@@ -1109,8 +1379,8 @@
            apb_reset_pulse(reset_length);
          end
        join
@@ -406,7 +406,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
        check_irq(1'b1);
        read_value(address, value, error);
        if (error)
-@@ -1185,6 +1455,34 @@
+@@ -1187,6 +1457,34 @@
        finish_walk();
      end
  
@@ -441,7 +441,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      // rst_n in each clk cycle of one pass-list write
      write_list(100, 32'h1234_5678);
      setup_to_done = apb.done_time - apb.setup_time;
-@@ -1293,7 +1591,7 @@
+@@ -1295,7 +1593,7 @@
      if (!error)
        sink.mask_shadow[3][17][95:64] = bank3_word[95:64];
      $display("registers: write to bank 3 early in the walk %s", error ? "refused" : "accepted");
@@ -450,7 +450,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      check_status_busy(started);
      if (!started)
        fail("STATUS.BUSY clear during a walk");
-@@ -1329,13 +1627,13 @@
+@@ -1331,13 +1629,13 @@
      run_walk(1);
      wait_idle();
      check_irq(1'b0);
@@ -466,7 +466,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      check_irq(1'b1);
      set_enable(2'b00);
      check_irq(1'b0);
-@@ -1352,10 +1650,10 @@
+@@ -1354,10 +1652,10 @@
        fail($sformatf("bench error: %0d error responses returned, 3 chosen", memory.error_beats - error_beats_cleared));
      check_irq(1'b1);
      write_expect(INT_STATUS_ADDRESS, 32'h1, 1'b0);
@@ -479,7 +479,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      check_irq(1'b0);
  
      // START written as BUSY falls; every refused one must leave the walk alone
-@@ -1370,6 +1668,145 @@
+@@ -1372,6 +1670,145 @@
      finish_walk();
    endtask
  
@@ -625,7 +625,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
    task automatic test_backpressure();
      descriptor_t d;
      int beats [15];
-@@ -1396,6 +1833,12 @@
+@@ -1398,6 +1835,12 @@
      run_walk(4);
      finish_walk();
      $display("backpressure: %0d cycles with out_ready low", sink.stall_cycles_total);
@@ -770,7 +770,7 @@ diff -ruN a/tb/pge_tb_pkg.sv b/tb/pge_tb_pkg.sv
 diff -ruN a/tb/pge_tb_sink.sv b/tb/pge_tb_sink.sv
 --- a/tb/pge_tb_sink.sv
 +++ b/tb/pge_tb_sink.sv
-@@ -43,6 +43,16 @@
+@@ -45,6 +45,16 @@
    int           failures = 0;
    int           stall_cycles_total = 0;
  
@@ -787,7 +787,7 @@ diff -ruN a/tb/pge_tb_sink.sv b/tb/pge_tb_sink.sv
    logic [255:0] rows [64][4];
    tile_t        current;
    bit           waiting = 0;
-@@ -77,6 +87,27 @@
+@@ -79,6 +89,27 @@
      return expected_tiles.size() * 256 - beat_in_tile;
    endfunction
  
@@ -815,7 +815,7 @@ diff -ruN a/tb/pge_tb_sink.sv b/tb/pge_tb_sink.sv
    function automatic void load_rows(tile_t t);
      for (int n = 0; n < nozzles; n++)
        for (int b = 0; b < burst_beats; b++)
-@@ -167,6 +198,8 @@
+@@ -170,6 +201,8 @@
    endfunction
  
    function automatic void clear_records();
@@ -823,11 +823,11 @@ diff -ruN a/tb/pge_tb_sink.sv b/tb/pge_tb_sink.sv
 +    underrun_unknown = 0;
      expected_tiles.delete();
      first_out_cycle.delete();
-     done_out_cycle.delete();
-@@ -188,6 +221,7 @@
-       waiting_last = out_last;
-       if (!out_ready)
+     ready_low_before_first_out.delete();
+@@ -194,6 +227,7 @@
          stall_cycles_total++;
+         ready_low_cycle = cycle;
+       end
 +      watch_underrun();
        if (out_valid && out_ready)
          accept();

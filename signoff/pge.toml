@@ -1,7 +1,11 @@
 # Sanicle-PGE A0, level pge
 include = ["signoff/pge.limits.toml", "signoff/pge.power.toml"]
-design = "design.json"
+design = "$design_file"
 patience = 4
+
+# the bench's design file; the seed soak gives its own with -D design_file=...
+[vars]
+design_file = "design.json"
 
 [files]
 synth = "build/pge/1_synth.v"

@@ -1,7 +1,11 @@
 # Sanicle-PGE A1, the metal-only respin of level pge: function checks on the patched sources
 include = ["signoff/pge.limits.toml", "signoff/pge.power.toml"]
-design = "eco/design_a1.json"
+design = "$design_file"
 patience = 4
+
+# the bench's design file; the seed soak gives its own with -D design_file=...
+[vars]
+design_file = "eco/design_a1.json"
 
 # modes
 [[mode]]

@@ -224,7 +224,9 @@ module pge_tb;
         latency = sink.first_out_cycle[latency_checked] - memory.last_r_cycle[latency_checked];
         if (latency > worst_any_tile_to_out)
           worst_any_tile_to_out = int'(latency);
-        if (memory.uncontended[latency_checked]) begin
+        // The sink must also stay ready from the last R beat to the first output beat (tile_to_out_cycles)
+        if (memory.uncontended[latency_checked] &&
+            sink.ready_low_before_first_out[latency_checked] < memory.last_r_cycle[latency_checked]) begin
           uncontended_tiles++;
           if (latency > worst_tile_to_out)
             worst_tile_to_out = int'(latency);

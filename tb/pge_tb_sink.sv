@@ -33,6 +33,8 @@ module pge_tb_sink
   logic [127:0] mask_shadow [4][256];
   tile_t        expected_tiles[$];
   longint       first_out_cycle[int];
+  longint       ready_low_before_first_out[int];
+  longint       ready_low_cycle = -1;
   longint       done_out_cycle[int];
   int           tile_count = 0;
   int           beat_in_tile = 0;
@@ -127,6 +129,7 @@ module pge_tb_sink
       current = expected_tiles[0];
       load_rows(current);
       first_out_cycle[tile_count] = cycle;
+      ready_low_before_first_out[tile_count] = ready_low_cycle;
     end
     expected = expected_beat(beat_in_tile);
     expected_last = current.last && beat_in_tile == 255;
@@ -169,6 +172,7 @@ module pge_tb_sink
   function automatic void clear_records();
     expected_tiles.delete();
     first_out_cycle.delete();
+    ready_low_before_first_out.delete();
     done_out_cycle.delete();
     tile_count = 0;
     beat_in_tile = 0;
@@ -186,8 +190,10 @@ module pge_tb_sink
       waiting = out_valid && !out_ready;
       waiting_data = out_data;
       waiting_last = out_last;
-      if (!out_ready)
+      if (!out_ready) begin
         stall_cycles_total++;
+        ready_low_cycle = cycle;
+      end
       if (out_valid && out_ready)
         accept();
       ready_next = next_ready();
