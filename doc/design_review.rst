@@ -393,3 +393,27 @@ on ``issue`` fail the proof, as they should. No bench, gate-level, four-state, s
      - OK
      - Its hunks are unchanged.
      - none needed
+
+Seed soak
+---------
+
+Every bench run was run again with 100 more seeds (``make soak``, run soak-01). The one finding:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A tile whose sink stalls after its last R beat was counted as completing without contention, so
+       ``tile_to_out_cycles`` could pass 13 with the engine on time (``core_reset`` seed 1028: ``out_valid`` 9 cycles
+       after the last R beat, the handshake 14 cycles after it, after 6 cycles of ``out_ready`` low).
+     - low (the figure's definition; no RTL change)
+     - The interface document and the bench count a tile only when the sink also stays ready from its last R beat to
+       its first output beat.
+     - ``make soak`` and ``make a1-soak`` (soak-01, 1,200 runs each); ``workload`` fails on a copy of ``pge_xpose``
+       that takes a tile six cycles late (soak-01)

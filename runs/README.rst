@@ -217,6 +217,16 @@ Runs
      - 0
      - 0
      - 7,994
+   * - soak-01
+     - 0e5efb6
+     - bench runs with 100 more seeds on A0 and A1, 1,200 each: all pass after the fix of the tile-to-output
+       definition (first soak: one miss, ``core_reset`` seed 1028)
+     -
+     -
+     -
+     -
+     -
+     -
 
 A dash means the figure does not apply to the run. Each run that decided something has its record beside this table.
 
