@@ -27,18 +27,19 @@ ci-own-placed: $(OUT)/$(PLACED).odb
 	$(MAKE) check-spares check-scan-flush DB=$(PLACED)
 	$(MAKE) fault-removed-spares fault-gated-spare fault-swapped-scan DB=$(PLACED)
 
-# Seed soak, outside CI: every bench run again with SOAK_SEEDS other seeds, run by the sign-off
-# command's bench on a design file that tests/soak/seeds.py writes into the build folder
+# Seed soak, outside CI: every bench run again with SOAK_SEEDS other seeds from SOAK_FIRST, run by the
+# sign-off command's bench on a design file that tests/soak/seeds.py writes into the build folder
 SOAK_SEEDS ?= 100
+SOAK_FIRST ?= 1000
 .PHONY: soak a1-soak
 soak:
 	@mkdir -p build/soak
-	python3 tests/soak/seeds.py --design design.json --seeds $(SOAK_SEEDS) --output build/soak/design.json
+	python3 tests/soak/seeds.py --design design.json --seeds $(SOAK_SEEDS) --first $(SOAK_FIRST) --output build/soak/design.json
 	$(SIGNOFF) -D design_file=build/soak/design.json --only bench --out build/signoff/soak
 
 a1-soak: a1-sources
 	@mkdir -p build/soak
-	python3 tests/soak/seeds.py --design eco/design_a1.json --seeds $(SOAK_SEEDS) --output build/soak/design_a1.json
+	python3 tests/soak/seeds.py --design eco/design_a1.json --seeds $(SOAK_SEEDS) --first $(SOAK_FIRST) --output build/soak/design_a1.json
 	signoff run signoff/pge_a1.toml -j $(THREADS) -D design_file=build/soak/design_a1.json --only bench \
 	  --out build/signoff/a1-soak
 

@@ -110,7 +110,7 @@ placement, legalized without timing repair (`build/pge/4_3_legal.odb`), with its
 early sign-off run on that database, the scan flush and spare checks on it, the reference model's tests and the
 four-state reset check. The SLVT share comes from timing repair, so it is checked on the final database only. Other targets: `make model` (Murphi models of A0 and A1, outside CI), `make a1-sources` (the A1 RTL and testbench, patched into `build/a1`), `make synth`, `make floorplan`,
 `make place`, `make cts`, `make route`, `make eco` (post-route repair in two rounds), `make slew` (a last round for nets still over the slew limit), `make clock-eco` (clock balance on the extracted layout, then a repair round), `make final`, `make views`
-(GDS, LEF, a Liberty model per corner, netlist, SPEF and SDC in `build/pge/views`), `make a1` (A1 on A0's routed database), `make a1-signoff`, `make a1-spares` (the spares record), `make soak` and `make a1-soak` (every bench run again with `SOAK_SEEDS` other seeds, 100 by default, by the sign-off command's bench; `tests/soak/seeds.py` writes the design file) and `make signoff`, which builds A0 and A1 to GDS and runs both sign-off configurations and all own checks (hours, outside CI; `RECORD=--record` writes
+(GDS, LEF, a Liberty model per corner, netlist, SPEF and SDC in `build/pge/views`), `make a1` (A1 on A0's routed database), `make a1-signoff`, `make a1-spares` (the spares record), `make soak` and `make a1-soak` (every bench run again with `SOAK_SEEDS` other seeds from `SOAK_FIRST`, 100 from 1000 by default, by the sign-off command's bench; `tests/soak/seeds.py` writes the design file) and `make signoff`, which builds A0 and A1 to GDS and runs both sign-off configurations and all own checks (hours, outside CI; `RECORD=--record` writes
 `runs/signoff.csv`). Results go to `build/`, which is not committed.
 
 Required tools, all on the machine's PATH: `signoff` (the sign-off command; only its SIGNOFF PASS is a sign-off),
