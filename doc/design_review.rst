@@ -397,7 +397,7 @@ on ``issue`` fail the proof, as they should. No bench, gate-level, four-state, s
 Seed soak
 ---------
 
-Every bench run was run again with 100 more seeds (``make soak``, run soak-01). The one finding:
+Every bench run was run again with 500 more seeds (``make soak``, run soak-01). The one finding:
 
 .. list-table::
    :header-rows: 1
@@ -415,5 +415,5 @@ Every bench run was run again with 100 more seeds (``make soak``, run soak-01). 
      - low (the figure's definition; no RTL change)
      - The interface document and the bench count a tile only when the sink also stays ready from its last R beat to
        its first output beat.
-     - ``make soak`` and ``make a1-soak`` (soak-01, 1,200 runs each); ``workload`` fails on a copy of ``pge_xpose``
+     - ``make soak`` and ``make a1-soak`` (soak-01, 6,000 runs each); ``workload`` fails on a copy of ``pge_xpose``
        that takes a tile six cycles late (soak-01)

@@ -218,8 +218,8 @@ Runs
      - 0
      - 7,994
    * - soak-01
-     - 0e5efb6
-     - bench runs with 100 more seeds on A0 and A1, 1,200 each: all pass after the fix of the tile-to-output
+     - 0e5efb6, 0f78e2d
+     - bench runs with 500 more seeds on A0 and A1, 6,000 each: all pass after the fix of the tile-to-output
        definition (first soak: one miss, ``core_reset`` seed 1028)
      -
      -

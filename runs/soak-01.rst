@@ -1,8 +1,8 @@
-soak-01: every bench run with 100 more seeds
-=============================================
+soak-01: every bench run with 500 more seeds
+============================================
 
 The committed bench names each of its twelve runs once, with a fixed seed. The soak runs each of them again with the
-seeds 1000 to 1099, 1,200 runs a revision, through the sign-off command's own bench (``make soak``, ``make a1-soak``:
+seeds 1000 to 1099 (1,200 runs a revision, the default), and later 1100 to 1499 (4,800 runs), through the sign-off command's own bench (``make soak``, ``make a1-soak``:
 ``tests/soak/seeds.py`` writes a design file with those runs into the build folder, and ``signoff run ... -D
 design_file=... --only bench`` runs it). 1,200 runs took 12 to 13 minutes at 6 jobs.
 
@@ -57,6 +57,14 @@ Soak on the changed bench
 (1,200 soak runs and the bench's four other items each.) The soak's own figures, from its workload runs, are
 ``bench_out_beats_per_kcycle`` 997 and ``bench_tile_to_out_cycles`` 8, and for A1 997 and 960 at read latencies of 108
 and 120 cycles.
+
+Then ``make soak THREADS=6 SOAK_SEEDS=400 SOAK_FIRST=1100`` and the same for ``a1-soak``, at 0f78e2d in the same
+clone, ran seeds 1100 to 1499, 4,800 runs a revision, beside a full flow run::
+
+    A0  PASS  bench  4804 of 4804 items passed, 3616 s
+    A1  PASS  bench  4804 of 4804 items passed, 3404 s
+
+So each of the twelve runs has passed with 500 seeds besides its own, on each revision, with the changed bench.
 
 In the same clone, ``make ci-function`` ran the committed bench, coverage and mutants on the changed bench: bench 16
 of 16, coverage 98.2% of lines and 98.0% of branches, mutants 30 of 30 and 19 of 20 in control (the same survivor,

@@ -76,7 +76,7 @@ views of both revisions. A0 passes the sign-off command, its release bars and ev
 folder at one commit (full-07): the designed clock trunk, balanced on extraction, meets insertion and skew at every
 corner in both modes; setup, hold and slew pass after the post-route repair rounds. A1's two changes on spare cells
 pass every check of the sign-off command except the frozen M1 count, and A1's base layers, M1 included, equal A0's
-(a1-07). A seed soak, every bench run of each revision with 100 more seeds (1,200 runs each, soak-01), found one miss: the
+(a1-07). A seed soak, every bench run of each revision with 500 more seeds (6,000 runs each, soak-01), found one miss: the
 tile-to-output figure counted a tile whose sink stalled after its last R beat. The interface document and the bench
 now exclude such a tile; the RTL did not change, and both soaks then pass. CI runs the flow through global placement, legalized without timing repair, and took 13 minutes on a clean
 clone of f265025 (33 before).
