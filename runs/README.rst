@@ -217,6 +217,26 @@ Runs
      - 0
      - 0
      - 7,994
+   * - full-08
+     - f951998
+     - one ``make signoff`` from an empty build folder after the placement split and the shared clock walk; SIGNOFF
+       PASS, every own check passes; placed, routed and final databases equal to full-07's (MD5)
+     - +13.4
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 7,994
+   * - a1-08
+     - f951998
+     - A1 in full-08: route passes and final database equal to a1-07's (MD5); SIGNOFF OPEN (frozen, 63 new VIA12s, the ``tool:`` row), every other check
+       passes; base layers equal to A0's; ``make signoff`` exit status 0
+     - +12.0
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 7,994
    * - soak-01
      - 0e5efb6, 0f78e2d
      - bench runs with 500 more seeds on A0 and A1, 6,000 each: all pass after the fix of the tile-to-output

@@ -20,6 +20,11 @@ empty build folder, built A0 and A1 from the committed files and ran both sign-o
 signoff/pge.toml --release` passes as well (30 checks), and every own check passes. A1 was not signed off there: setup
 missed by 71.3 ps at SS, and its M1 differed from A0's by 73 landing slivers.
 
+At f951998, after the placement stage split, the A1 route passes and the shared clock walk, one more `make signoff
+RECORD=--record THREADS=8` from an empty build folder (full-08) rebuilt A0 byte for byte: every compared database,
+from placement to `6_final.odb`, has the release's MD5, the GDS differs only in its dates, and the sign-off command
+and every own check repeat full-07's figures. A1 in the same run repeated a1-07's databases (run a1-08).
+
 ## A1 after the release
 
 At 5df05e8, `make a1 a1-signoff RECORD=--record THREADS=8` in a fresh clone rebuilt A1 on release 1.0's A0 database
@@ -38,7 +43,8 @@ and the base-layer check stands in for it. The A0 database and release 1.0 are u
 
 Figures name the run that made them; records are in `runs/`. The placed and routed databases of full-07 are byte for
 byte those of full-05, and its final database that of full-06 (MD5), so full-06's records also describe the release
-layout.
+layout. Run full-08 (f951998) rebuilt the same A0 databases and repeated every A0 figure below, and its A1 (a1-08)
+the same A1 databases as a1-07.
 
 RTL freeze: commit a583c22, with later changes to the staging's column select (ae687ed, then 32769a7: one registered
 select). The outline is frozen in the locked limits: core 208.224 x 138.240 um, die 212.544 x 142.560 um (30,300 um2).
@@ -78,7 +84,9 @@ corner in both modes; setup, hold and slew pass after the post-route repair roun
 pass every check of the sign-off command except the frozen M1 count, and A1's base layers, M1 included, equal A0's
 (a1-07). A seed soak, every bench run of each revision with 500 more seeds (6,000 runs each, soak-01), found one miss: the
 tile-to-output figure counted a tile whose sink stalled after its last R beat. The interface document and the bench
-now exclude such a tile; the RTL did not change, and both soaks then pass. CI runs the flow through global placement, legalized without timing repair, and took 13 minutes on a clean
+now exclude such a tile; the RTL did not change, and both soaks then pass. The flow's clock report and clock balance
+stage share one walk of the clock network (`flow/clock_walk.tcl`); the own check `tests/clock_check.tcl` keeps its
+own, so that it shares no code with the flow that it checks. CI runs the flow through global placement, legalized without timing repair, and took 13 minutes on a clean
 clone of f265025 (33 before).
 
 Open:
@@ -86,18 +94,12 @@ Open:
   metal-only change on this kit needs them, since every cell pin is on M1 and no A0 wire reaches a used spare gate's output. Run again on a1-07's database, the check gives the same count.
   The M1 mask itself is unchanged (`tests/base_layers.py`, `make a1-base-layers`), so the item is listed as a fault of
   the check (`tool:`), with that own check standing in. A1 is therefore not signed off.
-- In full-07, `make signoff` exited with an error: besides A1's open items, A1's first ECO route was stopped for lack of
-  memory when a second sign-off run was started by hand beside it, and A1's views were written afterwards by `make
-  a1-views` in the same clone (a1-04).
+- `--release` was run on A0 in full-07, not again in full-08, whose database is the same.
 - Clock-pin slew at TT (59.8 ps of 60), worst signal slew (313.6 of 320 ps) and hold (+5.1 ps) pass with little margin.
 - Global route still ends slightly negative (-4.7 ps in full-05 and full-07), so detailed routing starts without setup
   margin; the repair rounds after it take back the 30 ps that routing costs.
 - One mutant survives in control logic (`runs/function-01.rst`); it is implied by the term beside it, so no test can
   reach it.
-- The flow's clock report and clock balance stage share one walk of the clock network (`flow/clock_walk.tcl`); the
-  own check `tests/clock_check.tcl` keeps a walk of its own, so that it shares no code with the flow that it checks.
-  The shared walk gave the same clock report and the same tap arrivals as the two copies it replaced, on release 1.0's
-  databases; run full-08 rebuilds A0 with it.
 
 ## Building and testing
 
