@@ -79,7 +79,7 @@ Closed: the specification (`doc/`), the Murphi models and the Python reference m
 RTL, the testbench with twelve runs, constraints for both modes, the flow from synthesis to GDS with its clock balance
 stage, and `make signoff`, which builds A0 and A1, runs both sign-off configurations and every own check, and writes the
 views of both revisions. A0 passes the sign-off command, its release bars and every own check from an empty build
-folder at one commit (full-07): the designed clock trunk, balanced on extraction, meets insertion and skew at every
+folder at one commit (full-07, and again byte for byte at f951998 in full-08): the designed clock trunk, balanced on extraction, meets insertion and skew at every
 corner in both modes; setup, hold and slew pass after the post-route repair rounds. A1's two changes on spare cells
 pass every check of the sign-off command except the frozen M1 count, and A1's base layers, M1 included, equal A0's
 (a1-07). A seed soak, every bench run of each revision with 500 more seeds (6,000 runs each, soak-01), found one miss: the
@@ -87,7 +87,7 @@ tile-to-output figure counted a tile whose sink stalled after its last R beat. T
 now exclude such a tile; the RTL did not change, and both soaks then pass. The flow's clock report and clock balance
 stage share one walk of the clock network (`flow/clock_walk.tcl`); the own check `tests/clock_check.tcl` keeps its
 own, so that it shares no code with the flow that it checks. CI runs the flow through global placement, legalized without timing repair, and took 13 minutes on a clean
-clone of f265025 (33 before).
+clone of f265025 (33 before), 22 minutes on 0f78e2d with a flow run beside it.
 
 Open:
 - **A1 frozen M1** (`signoff/pending`, a1-07): the frozen check counts every new VIA12 as a change of M1 (63). A
