@@ -1,9 +1,10 @@
 // Strip reader, read holding buffer, write-through and read-back, and control of the staging array.
 // The reader takes tiles in issue order and reads each strip one line (four nozzle rows) per cycle into a
 // three-line holding buffer. A line enters the staging once the strip ahead of it has sent out the beat that
-// frees its blocks, and a finished strip then leaves one beat (a column pair) per cycle. While the staging is
-// empty, the tile due next copies the word 0 of each row that lands into the staging and reads back the rows
-// that landed earlier, so that its output can start as soon as it completes.
+// frees its blocks, and a finished strip then leaves one beat (a column pair) per cycle. Once the last strip of a
+// tile is in the staging, the tile due next copies the word 0 of each row that lands into the staging and reads
+// back the rows that landed earlier, in the blocks that the draining strip frees, so that its output can start as
+// soon as it completes.
 module pge_xpose (
   input  logic         clk,
   input  logic         rst,
@@ -77,6 +78,7 @@ module pge_xpose (
   logic        last_read;
   logic [2:0]  lines_pending;
   logic        room;
+  logic        readback_room;
 
   // Write-through and read-back
   logic        through_active;
@@ -91,6 +93,8 @@ module pge_xpose (
   logic [63:0] through_cover;
   logic [63:0] readback_cover;
   logic        covered_all;
+  logic        through_used;
+  logic        through_take;
   logic [63:0] need;
   logic [15:0] line_need;
   logic [15:0] line_need_q;
@@ -115,6 +119,7 @@ module pge_xpose (
   line_info_t   head_info;
   logic         head_normal;
   logic         head_readback;
+  logic         head_free;
   logic [15:0]  beats_passed;
   logic [15:0]  beat_at;
   logic         pop_now;
@@ -149,7 +154,7 @@ module pge_xpose (
   logic         drain_done;
   logic         fill_done;
   logic         promote;
-  logic         staging_empty;
+  logic         fill_free;
   logic [255:0] column;
 
   // Output beat
@@ -180,11 +185,15 @@ module pge_xpose (
   assign due_allocated = group_allocated[due_group];
   assign lines_pending = {1'b0, hold_count} + {2'd0, fetch_valid} + {2'd0, readback_valid};
   assign room = lines_pending <= 3'd2;
+  // A tile that completes before any of its rows is covered is read from its group like any other, which starts
+  // its output two cycles sooner than a read-back of every line.
   assign covered_all = &covered;
-  assign take = !reader_busy && due_full && !readback_valid && (!through_active || covered_all) && room;
+  assign through_used = through_active && |covered;
+  assign take = !reader_busy && due_full && !readback_valid && (!through_used || covered_all) && room;
+  assign through_take = take && through_used;
   assign read_issue = take || (reader_busy && room);
   assign current_group = reader_busy ? reader_group : due_group;
-  assign current_strip = reader_busy ? reader_strip : {3'd0, through_active};
+  assign current_strip = reader_busy ? reader_strip : {3'd0, through_used};
   assign current_line = reader_busy ? reader_line : 4'd0;
   assign current_mask = reader_busy ? reader_mask : (due_group ? group_mask[3:2] : group_mask[1:0]);
   assign current_last = reader_busy ? reader_last : group_last[due_group];
@@ -254,7 +263,13 @@ module pge_xpose (
     end
   end
 
-  assign readback_go = through_active && due_allocated && |readback_pick_rows && room;
+  // A read-back takes one cycle more to reach the holding buffer than a strip read, so its room counts the head
+  // that leaves in this cycle, to keep one line a cycle. While the tile before still drains, a read-back gives way
+  // to a write into the same group, so that a tile still landing keeps the full input rate. Once the staging is
+  // empty it comes first, so that a tile cannot complete with rows missing.
+  assign readback_room = room || (lines_pending == 3'd3 && pop_now);
+  assign readback_go = through_active && due_allocated && (through_used || !due_full) && |readback_pick_rows &&
+                       readback_room && !(drain_valid && write_enable && write_group == due_group);
   assign readback_group = due_group;
 
   always_ff @(posedge clk) begin
@@ -348,15 +363,15 @@ module pge_xpose (
   // Staging writes
   // Line t of a strip goes into the blocks that beat t of the strip ahead empties, so it may be written in the
   // cycle that beat leaves. The conditions that wait only on registers are formed apart from the one that waits
-  // on the beat leaving, which arrives late from the output side. Read-back lines only occur while the staging
-  // holds nothing but the due tile's strip 0.
+  // on the beat leaving, which arrives late from the output side. Read-back lines wait for that beat in the same
+  // way.
   assign beat_advance = !beat_valid || beat_ready;
   assign drain_taking = drain_valid && beat_advance;
   assign head_normal = hold_count != 2'd0 && !through_valid && !head_info.readback && !fill_through && !fill_lines[4];
-
   assign head_readback = hold_count != 2'd0 && !through_valid && head_info.readback;
-  assign pop_now = head_readback || (head_normal && (!drain_valid || |(beats_passed & head_info.line)));
-  assign pop_on_take = head_normal && drain_valid && |(beat_at & head_info.line);
+  assign head_free = !drain_valid || |(beats_passed & head_info.line);
+  assign pop_now = (head_normal || head_readback) && head_free;
+  assign pop_on_take = (head_normal || head_readback) && drain_valid && |(beat_at & head_info.line);
   assign hold_pop = pop_now || (pop_on_take && beat_advance);
   assign line_count = hold_pop && !head_info.readback;
 
@@ -402,14 +417,14 @@ module pge_xpose (
       end else if (line_count) begin
         fill_lines <= fill_lines + 5'd1;
       end
-      if (promote) begin
+      if (promote || (take && !through_used)) begin
         fill_through <= 1'b0;
       end else if (through_start) begin
         fill_through <= 1'b1;
       end
       if (promote) begin
         fill_taken <= 1'b0;
-      end else if (take && through_active) begin
+      end else if (through_take) begin
         fill_taken <= 1'b1;
       end
     end
@@ -436,7 +451,7 @@ module pge_xpose (
     end else if (drain_taking) begin
       drain_beat <= drain_beat + 4'd1;
     end
-    if (take && through_active) begin
+    if (through_take) begin
       fill_strip <= 4'd0;
       fill_mask <= current_mask;
       fill_last <= current_last;
@@ -448,10 +463,12 @@ module pge_xpose (
   end
 
   // Write-through
-  // Only the tile due next may write through, and only while the staging holds nothing else.
-  assign staging_empty = !drain_valid && !fill_through && fill_lines == 5'd0 && !reader_busy && lines_pending == 3'd0;
-  assign through_start = !through_active && staging_empty && !due_full;
-  assign through_load = through_active && write_enable && write_beat == 2'd0 && write_group == due_group;
+  // Only the tile due next may write through, once the reader has put every strip of the tile before into the
+  // staging, and a row only after the draining strip has freed its blocks. A row that lands before is read back.
+  assign fill_free = !fill_through && fill_lines == 5'd0 && !reader_busy && lines_pending == 3'd0;
+  assign through_start = !through_active && fill_free && !due_full;
+  assign through_load = through_active && write_enable && write_beat == 2'd0 && write_group == due_group &&
+                        (!drain_valid || beats_passed[write_row[5:2]]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
