@@ -275,7 +275,9 @@ pass completes with whatever data was returned.
 
 RREADY falls when the beat at the head of the engine's input buffer belongs to a tile whose group is still being read out.
 Data is never lost or written over, but such a beat stalls every beat behind it. The full rate therefore needs the memory to
-return bursts roughly in issue order. Out of order return is always correct and only slower.
+return bursts roughly in issue order. Out of order return is always correct and only slower. RREADY can also fall while
+the tile next due for output reads back from its group the first-strip rows that landed before its write-through began,
+because each such read holds a head beat of that group for a cycle.
 
 Output stream
 -------------
@@ -289,7 +291,8 @@ Throughput and latency
 ----------------------
 
 With bursts returned in issue order, the sink always ready and a read latency up to about 120 cycles, the engine takes
-one input beat and gives one output beat every cycle. Two figures are defined for the workload run of the testbench:
+one input beat and gives one output beat every cycle. Read latency is counted in ``clk`` cycles from the AR handshake to
+the earliest handshake of the burst's first R beat. Two figures are defined for the workload run of the testbench:
 
 ``out_beats_per_kcycle``
   Output beats per 1000 ``clk`` cycles, counted from the first to the last output beat of the pass. At least 990 for a pass
@@ -298,9 +301,10 @@ one input beat and gives one output beat every cycle. Two figures are defined fo
 ``tile_to_out_cycles``
   Over the tiles that complete without contention, the largest number of cycles from the handshake of a tile's last R beat
   to the handshake of the tile's first output beat. At most 13. A tile completes without contention when the staging
-  array is empty, the sink is ready through the 16 cycles before its last R beat, and the sink stays ready from that
-  beat to the tile's first output beat, since a sink that holds ``out_ready`` low delays that handshake by as long as
-  it likes.
+  array is empty at its last R beat, which holds from the cycle in which the previous tile's last beat is offered at the
+  output, and the sink is ready through the 16 cycles before that beat. The sink must also stay ready from the last R
+  beat to the tile's first output beat, since a sink that holds ``out_ready`` low delays that handshake by as long as it
+  likes.
 
 In revision A1 a tile's first burst waits for four free IDs, so the full rate holds up to a read latency of about 110
 cycles. The A1 testbench's ``workload`` run repeats its pass of 23 tiles at 108 and at 120 cycles and gives 997 and 960
@@ -329,15 +333,18 @@ by the core through a request and acknowledge crossing, so such an access takes 
    * - 0x0010
      - ``CTRL``
      - RW
-     - bit 0 ``START`` (write 1 to start, reads 0), bits 13:8 ``FIRST`` (first entry of the walk)
+     - bit 0 ``START`` (write 1 to start, reads 0), bits 13:8 ``FIRST`` (first entry of the walk); a write with
+       ``START`` set starts the walk at the ``FIRST`` of that write
    * - 0x0014
      - ``STATUS``
      - RO
-     - bit 0 ``BUSY``: a walk is in progress or a beat of it has not left yet
+     - bit 0 ``BUSY``: a walk is in progress or a beat of it has not left yet. It falls within four ``clk`` cycles after
+       the handshake of the walk's last beat.
    * - 0x0018
      - ``INT_STATUS``
      - RW1C
-     - bit 0 ``DONE`` (a walk has ended and its last beat has left), bit 1 ``RD_ERR`` (an R beat had an error response);
+     - bit 0 ``DONE`` (set within four ``clk`` cycles after the handshake of a walk's last beat), bit 1 ``RD_ERR`` (an R
+       beat had an error response);
        in revision A1 also bit 2 ``UNDERRUN`` (see below)
    * - 0x001C
      - ``INT_ENABLE``
@@ -346,14 +353,15 @@ by the core through a request and acknowledge crossing, so such an access takes 
    * - 0x1000 to 0x13FC
      - pass list
      - RW
-     - 64-bit word ``a`` at 0x1000 + 8a (bits 31:0) and 0x1004 + 8a (bits 63:32)
+     - 64-bit word ``a`` at 0x1000 + 8a (bits 31:0) and 0x1004 + 8a (bits 63:32); every bit is stored and read back,
+       and ignored and reserved fields have no effect on the walk
    * - 0x4000 to 0x7FFC
      - masks
      - RW
      - bank ``k``, word ``w``, bits ``32q + 31`` to ``32q`` at 0x4000 + 0x1000k + 16w + 4q
 
-Reserved register bits read 0 and ignore writes. ``irq`` is high while any bit of ``INT_STATUS & INT_ENABLE`` is set, a few
-``pclk`` cycles after the bit changes.
+Reserved register bits read 0 and ignore writes. ``irq`` is high while any bit of ``INT_STATUS & INT_ENABLE`` is set, within
+four ``pclk`` cycles after the bit changes.
 
 In revision A1, ``INT_STATUS`` bit 2 ``UNDERRUN`` records a gap in the output stream. It is set in a ``clk`` cycle in which
 all of the following hold:
@@ -404,8 +412,11 @@ Requests meet on a shared resource in the cases below. Each case has a defined o
    * - two R beats for one group, one in the input buffer and one returning
      - placed in arrival order; each beat has its own place, so the order is free
 
-A mask bank is in use from the cycle the sequencer loads a descriptor that selects it until the last beat of that pass has
-left. Tiles of the same pass never see two versions of a mask word.
+A mask bank is in use from the cycle in which the sequencer loads a descriptor that selects it until at most four ``clk``
+cycles after the handshake of that pass's last beat. The first descriptor of a walk is loaded before the ``START`` write
+completes. A later one is loaded after the burst of nozzle 56 of the previous pass's last tile is presented on AR and
+before the pass's own first burst is presented, and the cycle within that window is free. Tiles of the same pass never
+see two versions of a mask word.
 
 Resets
 ------
@@ -426,14 +437,14 @@ synchronized inside, for assertion and release alike.
        ``INT_ENABLE`` and ``CTRL`` clear
    * - ``presetn``
      - 30 ns (three ``pclk`` periods)
-     - the APB side clears, PREADY falls at once and ``irq`` is low; the core goes on with its walk and keeps its registers
-       and its ``INT_STATUS``, which shows on ``irq`` again after the release
+     - the APB side clears, PREADY and ``irq`` fall at once and stay low; the core goes on with its walk and keeps its
+       registers and its ``INT_STATUS``, which shows on ``irq`` again after the release
 
 The core registers see ``rst_n`` fall within three ``clk`` cycles and leave reset on the fourth ``clk`` edge after
 ``rst_n`` rises. The memory interconnect must be reset with ``rst_n``, since any burst in flight is abandoned.
 
-The APB side treats the core as in reset from a few ``pclk`` cycles after ``rst_n`` falls until a few ``pclk`` cycles
-after the core leaves reset. Core-side accesses behave as follows around a core reset:
+The APB side treats the core as in reset from within three ``pclk`` cycles after ``rst_n`` falls until within three
+``pclk`` cycles after the core leaves reset. Core-side accesses behave as follows around a core reset:
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +458,8 @@ after the core leaves reset. Core-side accesses behave as follows around a core 
    * - access pending when the APB side sees the core reset, whose SRAM write the core had already made
      - PSLVERR; the word may or may not hold the new value, and software must write it again
    * - register write pending when the core reset arrives
-     - PSLVERR; the register is cleared by the reset either way
+     - PSLVERR, or OKAY if the core carried the write out before its reset and the APB side saw the acknowledge before
+       it saw the reset; the register is cleared by the reset either way
    * - access in the first ``pclk`` cycle after the APB side sees the core out of reset
      - completes normally
    * - request raised before a core reset and still high after it
