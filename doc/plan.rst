@@ -170,18 +170,23 @@ bank (second review, case 1).
 Write-through and read-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Without contention the first output beat must follow a completed tile within 13 cycles, and a strip read alone takes 16. The
-staging is empty when the reader has no strip in progress and the last strip written has left. While it is empty, the tile
-next due for output writes word 0 of each of its landing beats 0 into its staging row as well, and a 64-bit staged mask
-records the row. Only that tile may write through, never a younger one, even when beats return out of order (review
-finding R2).
+Without contention the first output beat must follow a completed tile within 13 cycles, and a strip read alone takes 16, so
+the tile next due for output builds its strip 0 in the staging before it completes. Once the reader has put the last strip
+of the tile before into the staging, the due tile writes word 0 of each of its landing beats 0 into its staging row as
+well, and a 64-bit staged mask records the row. Only that tile may write through, never a younger one, even when beats
+return out of order (review finding R2). Strip 0 goes into the blocks that the draining strip frees, so a row is written
+through only after the beat of its line has left, and a row that lands earlier is left to the read-back.
 
-When the staging empties while the next tile is still filling, its strip-0 rows that landed earlier are read back from its
-group, one line (four rows) a cycle. A read-back takes priority over the skid buffer, which holds its head beat for that
-cycle if the beat is for the same group. At most 16 reads are needed. Read-back must not wait for cycles without writes,
-since with data returning every cycle that would let the tile complete into an empty staging with rows missing. When the tile completes with all 64 rows staged, the output
-starts at once and the reader begins at strip 1 (review finding R3). A tile that completes with rows still missing first
-finishes its read-back, which is never slower than reading strip 0 again, and then starts at strip 1.
+The strip-0 rows that landed before the write-through began are read back from the tile's group, one line (four rows) a
+cycle, and each line again waits for its beat to leave. At most 16 reads are needed. The read-back and the skid buffer
+share the group's banks. While the tile before still drains, a read-back gives way to a write into the same group, so a
+tile that is still landing at full rate keeps its input rate. Once the staging is empty, the read-back comes first and
+the skid buffer holds its head beat for that cycle if the beat is for the same group. Read-back must not wait for cycles
+without writes then, since with data returning every cycle that would let the tile complete into an empty staging with
+rows missing. When the tile completes with all 64 rows staged, the output starts at once and the reader begins at strip 1
+(review finding R3). A tile that completes with rows still missing first finishes its read-back and then starts at
+strip 1. A tile that completes before any of its rows has been written through or read back is read from its group like any
+other, which is two cycles faster than a read-back of every line.
 
 After the first tile of a run from idle, the output pauses once for about 16 cycles, because the second tile's strip 0
 must be read from its group (review finding R9). In steady state there is no gap: the reader moves from the last strip
