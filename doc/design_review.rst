@@ -33,9 +33,15 @@ First review
      - After the staging drains in mid-fill, the next tile completes with strip 0 unstaged and takes about 20 cycles to its
        first beat.
      - serious
-     - Read-back of landed strip-0 rows as soon as the staging is empty, with priority over the skid buffer, and a 64-bit
-       staged mask.
-     - ``drain_stall`` (13-cycle bound asserted on every tile that completes without contention)
+     - Write-through and read-back of the due tile's strip 0 from the time the last strip of the tile before is in the
+       staging, each line in the blocks that the draining strip frees. The read-back gives way to a write into its group
+       until the staging is empty and comes first after that. A 64-bit staged mask.
+     - ``drain_stall``: in its first two walks the data of a tile stops in mid-fill and returns 20 to 40 cycles after
+       the tile before has left, and in 21 more walks the last burst of tiles 1 and 3 returns 0 to 20 cycles after
+       (``+test=readback_race`` runs these alone), the run failing if such a tile is not counted as completing without
+       contention. ``late_burst`` has a tile complete a few cycles after the tile before has left, and so have
+       ``workload`` (its pass at 120 cycles), ``core_reset`` and ``both_resets`` in the A1 testbench. The 13-cycle
+       bound is asserted in every run on every tile that completes without contention as the interface defines it.
    * - R4
      - With interleaved IDs a credit is freed and reissued while its last beat waits in the skid buffer, which then lands
        through the new slot contents.

@@ -1,6 +1,6 @@
 diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
---- a/tb/pge_tb.sv
-+++ b/tb/pge_tb.sv
+--- a/tb/pge_tb.sv	2026-12-27 13:00:18.120067410 +0000
++++ b/tb/pge_tb.sv	2026-12-27 13:00:18.127969231 +0000
 @@ -6,6 +6,8 @@
  
    localparam int TILE_TO_OUT_LIMIT = 13;
@@ -10,7 +10,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
  
    // Clocks and resets
    real         clk_period = 1.0;
-@@ -373,6 +375,7 @@
+@@ -374,6 +376,7 @@
    function automatic void expect_walk(int first);
      descriptor_t d;
      tile_t t;
@@ -18,7 +18,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      for (int entry = first; entry < 64; entry++) begin
        d = list_descriptor(entry);
        for (int k = 0; k <= int'(d.tiles); k++) begin
-@@ -460,27 +463,68 @@
+@@ -461,27 +464,68 @@
        fail("STATUS.BUSY still set after the last beat left");
    endtask
  
@@ -95,7 +95,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
    endtask
  
    // Polls a core-side register until the APB side sees the core out of reset
-@@ -498,6 +542,24 @@
+@@ -499,6 +543,24 @@
        fail("core-side registers still refused after the core reset");
    endtask
  
@@ -120,7 +120,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
    task automatic core_reset_pulse(real length);
      rst_n = 1'b0;
      #(length);
-@@ -666,6 +728,9 @@
+@@ -667,6 +729,9 @@
      STEP_WAIT_IDLE,
      STEP_CHECK_MASK_WORD,
      STEP_RESET_TRIAL,
@@ -130,7 +130,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      STEP_CHECK_BUSY
    } step_t;
  
-@@ -707,6 +772,9 @@
+@@ -708,6 +773,9 @@
        STEP_WAIT_IDLE: serve_wait_idle();
        STEP_CHECK_MASK_WORD: serve_check_mask_word(step_argument[0], step_argument[1]);
        STEP_RESET_TRIAL: serve_reset_trial(step_argument[0], 16'(step_argument[1]), step_argument[2]);
@@ -140,7 +140,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
        default: begin
          serve_check_status_busy(flag);
          step_result = flag;
-@@ -771,6 +839,18 @@
+@@ -772,6 +840,18 @@
      busy = step_result != 0;
    endtask
  
@@ -343,7 +343,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
    endtask
  
    // Tiles A, B, C: one burst of B is held until C's first beat, and C waits until A has left
-@@ -1048,6 +1286,29 @@
+@@ -1088,6 +1326,29 @@
        finish_walk();
      end
  
@@ -373,7 +373,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      // A long core reset: ID still answers, core-side accesses are refused and have no effect
      write_list(60, 32'h0f1e_2d3c);
      begin
-@@ -1088,12 +1349,21 @@
+@@ -1128,12 +1389,21 @@
      wait_idle();
      set_enable(2'b01);
      check_irq(1'b1);
@@ -395,7 +395,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
        write = round != 1;
        address = round == 2 ? INT_ENABLE_ADDRESS : mask_address(2, 7, round % 4);
        new_value = round == 2 ? 32'h3 : random_word();
-@@ -1109,8 +1379,8 @@
+@@ -1149,8 +1419,8 @@
            apb_reset_pulse(reset_length);
          end
        join
@@ -406,7 +406,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
        check_irq(1'b1);
        read_value(address, value, error);
        if (error)
-@@ -1187,6 +1457,34 @@
+@@ -1227,6 +1497,34 @@
        finish_walk();
      end
  
@@ -441,7 +441,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      // rst_n in each clk cycle of one pass-list write
      write_list(100, 32'h1234_5678);
      setup_to_done = apb.done_time - apb.setup_time;
-@@ -1295,7 +1593,7 @@
+@@ -1335,7 +1633,7 @@
      if (!error)
        sink.mask_shadow[3][17][95:64] = bank3_word[95:64];
      $display("registers: write to bank 3 early in the walk %s", error ? "refused" : "accepted");
@@ -450,7 +450,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      check_status_busy(started);
      if (!started)
        fail("STATUS.BUSY clear during a walk");
-@@ -1331,13 +1629,13 @@
+@@ -1371,13 +1669,13 @@
      run_walk(1);
      wait_idle();
      check_irq(1'b0);
@@ -466,7 +466,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      check_irq(1'b1);
      set_enable(2'b00);
      check_irq(1'b0);
-@@ -1354,10 +1652,10 @@
+@@ -1394,10 +1692,10 @@
        fail($sformatf("bench error: %0d error responses returned, 3 chosen", memory.error_beats - error_beats_cleared));
      check_irq(1'b1);
      write_expect(INT_STATUS_ADDRESS, 32'h1, 1'b0);
@@ -479,7 +479,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      check_irq(1'b0);
  
      // START written as BUSY falls; every refused one must leave the walk alone
-@@ -1372,6 +1670,145 @@
+@@ -1412,6 +1710,145 @@
      finish_walk();
    endtask
  
@@ -625,7 +625,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
    task automatic test_backpressure();
      descriptor_t d;
      int beats [15];
-@@ -1398,6 +1835,12 @@
+@@ -1438,6 +1875,12 @@
      run_walk(4);
      finish_walk();
      $display("backpressure: %0d cycles with out_ready low", sink.stall_cycles_total);
@@ -639,8 +639,8 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
  
    // Run
 diff -ruN a/tb/pge_tb_memory.sv b/tb/pge_tb_memory.sv
---- a/tb/pge_tb_memory.sv
-+++ b/tb/pge_tb_memory.sv
+--- a/tb/pge_tb_memory.sv	2026-12-27 13:00:18.120560504 +0000
++++ b/tb/pge_tb_memory.sv	2026-12-27 13:00:18.128969063 +0000
 @@ -54,6 +54,7 @@
    longint      error_beat_numbers[$];
    logic [31:0] seed = 0;
@@ -649,7 +649,7 @@ diff -ruN a/tb/pge_tb_memory.sv b/tb/pge_tb_memory.sv
    logic [39:0] expected_ar[$];
  
    // Records since the last reset
-@@ -70,6 +71,8 @@
+@@ -71,6 +72,8 @@
    longint      ready_high_since = 0;
    logic [39:0] observed_ar[$];
    int          error_beats = 0;
@@ -658,7 +658,7 @@ diff -ruN a/tb/pge_tb_memory.sv b/tb/pge_tb_memory.sv
  
    // Scenario counters over the whole run
    int          held_cycles = 0;
-@@ -77,6 +80,8 @@
+@@ -78,6 +81,8 @@
    int          reuse_while_held = 0;
    int          reorder_events = 0;
    int          error_total = 0;
@@ -667,7 +667,7 @@ diff -ruN a/tb/pge_tb_memory.sv b/tb/pge_tb_memory.sv
    int          failures = 0;
  
    logic [63:0] random_state = 64'h1;
-@@ -128,6 +133,16 @@
+@@ -129,6 +134,16 @@
                        kind: kind, argument: argument, delay: delay});
    endfunction
  
@@ -684,7 +684,7 @@ diff -ruN a/tb/pge_tb_memory.sv b/tb/pge_tb_memory.sv
    function automatic bit idle();
      return outstanding == 0 && !presenting;
    endfunction
-@@ -147,6 +162,7 @@
+@@ -148,6 +163,7 @@
      observed_ar.delete();
      expected_ar.delete();
      holds.delete();
@@ -692,7 +692,7 @@ diff -ruN a/tb/pge_tb_memory.sv b/tb/pge_tb_memory.sv
      error_beat_numbers.delete();
      error_beats = 0;
      presenting = 0;
-@@ -156,6 +172,8 @@
+@@ -157,6 +173,8 @@
  
    function automatic bit held(int id);
      longint release_cycle;
@@ -701,7 +701,7 @@ diff -ruN a/tb/pge_tb_memory.sv b/tb/pge_tb_memory.sv
      foreach (holds[i]) begin
        if (holds[i].tile != bursts[id].tile || bursts[id].nozzle < holds[i].nozzle_first ||
            bursts[id].nozzle > holds[i].nozzle_last || bursts[id].beats < holds[i].from_beat)
-@@ -163,6 +181,8 @@
+@@ -164,6 +182,8 @@
        if (holds[i].kind == HOLD_UNTIL_OUTPUT)
          release_cycle = out_done_cycle.exists(holds[i].argument) ?
                          out_done_cycle[holds[i].argument] + holds[i].delay : -1;
@@ -710,7 +710,7 @@ diff -ruN a/tb/pge_tb_memory.sv b/tb/pge_tb_memory.sv
        else
          release_cycle = first_r_cycle.exists(holds[i].argument) ?
                          first_r_cycle[holds[i].argument] + holds[i].delay : -1;
-@@ -226,6 +246,20 @@
+@@ -227,6 +247,20 @@
      presenting = 1;
    endtask
  
@@ -739,7 +739,7 @@ diff -ruN a/tb/pge_tb_memory.sv b/tb/pge_tb_memory.sv
      end else
        partial_id = id;
      presenting = 0;
-@@ -320,6 +355,8 @@
+@@ -324,6 +359,8 @@
  
        if (ar_waiting && (!arvalid || araddr != ar_waiting_address || arid != ar_waiting_id))
          fail("ARVALID fell or ARADDR/ARID changed before ARREADY");
@@ -749,8 +749,8 @@ diff -ruN a/tb/pge_tb_memory.sv b/tb/pge_tb_memory.sv
          accept_address();
        ar_waiting = arvalid && !arready;
 diff -ruN a/tb/pge_tb_pkg.sv b/tb/pge_tb_pkg.sv
---- a/tb/pge_tb_pkg.sv
-+++ b/tb/pge_tb_pkg.sv
+--- a/tb/pge_tb_pkg.sv	2026-12-27 13:00:18.120644410 +0000
++++ b/tb/pge_tb_pkg.sv	2026-12-27 13:00:18.129273963 +0000
 @@ -33,6 +33,7 @@
    localparam int INTERLEAVE = 2;
    localparam int HOLD_UNTIL_OUTPUT = 0;
@@ -768,9 +768,9 @@ diff -ruN a/tb/pge_tb_pkg.sv b/tb/pge_tb_pkg.sv
    function automatic logic [15:0] list_address(int register_index);
      return PASS_LIST_ADDRESS + 16'(4 * register_index);
 diff -ruN a/tb/pge_tb_sink.sv b/tb/pge_tb_sink.sv
---- a/tb/pge_tb_sink.sv
-+++ b/tb/pge_tb_sink.sv
-@@ -45,6 +45,16 @@
+--- a/tb/pge_tb_sink.sv	2026-12-27 13:00:18.120705194 +0000
++++ b/tb/pge_tb_sink.sv	2026-12-27 13:00:18.129481662 +0000
+@@ -44,6 +44,16 @@
    int           failures = 0;
    int           stall_cycles_total = 0;
  
@@ -787,7 +787,7 @@ diff -ruN a/tb/pge_tb_sink.sv b/tb/pge_tb_sink.sv
    logic [255:0] rows [64][4];
    tile_t        current;
    bit           waiting = 0;
-@@ -79,6 +89,27 @@
+@@ -77,6 +87,27 @@
      return expected_tiles.size() * 256 - beat_in_tile;
    endfunction
  
@@ -815,7 +815,7 @@ diff -ruN a/tb/pge_tb_sink.sv b/tb/pge_tb_sink.sv
    function automatic void load_rows(tile_t t);
      for (int n = 0; n < nozzles; n++)
        for (int b = 0; b < burst_beats; b++)
-@@ -170,6 +201,8 @@
+@@ -167,6 +198,8 @@
    endfunction
  
    function automatic void clear_records();
@@ -824,7 +824,7 @@ diff -ruN a/tb/pge_tb_sink.sv b/tb/pge_tb_sink.sv
      expected_tiles.delete();
      first_out_cycle.delete();
      ready_low_before_first_out.delete();
-@@ -194,6 +227,7 @@
+@@ -190,6 +223,7 @@
          stall_cycles_total++;
          ready_low_cycle = cycle;
        end

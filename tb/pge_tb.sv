@@ -49,7 +49,6 @@ module pge_tb;
   logic         apb_pslverr;
   logic         irq;
   logic [7:0]   scan_out;
-  int           output_tiles;
 
   pge dut (
     .clk           (clk),
@@ -90,8 +89,8 @@ module pge_tb;
     .clk          (clk),
     .rst_n        (rst_n),
     .cycle        (cycle),
+    .out_valid    (out_valid),
     .out_ready    (out_ready),
-    .output_tiles (output_tiles),
     .arvalid      (m_axi_arvalid),
     .arready      (m_axi_arready),
     .arid         (m_axi_arid),
@@ -111,8 +110,7 @@ module pge_tb;
     .out_valid  (out_valid),
     .out_ready  (out_ready),
     .out_data   (out_data),
-    .out_last   (out_last),
-    .tiles_done (output_tiles)
+    .out_last   (out_last)
   );
 
   pge_tb_apb apb (
@@ -212,13 +210,15 @@ module pge_tb;
   // Latency from a completed tile to its first output beat
   int latency_checked = 0;
   int uncontended_tiles = 0;
+  int uncontended_latency[int];
   int worst_tile_to_out = -1;
   int worst_any_tile_to_out = -1;
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       latency_checked = 0;
-    else
+      uncontended_latency.delete();
+    end else
       while (sink.first_out_cycle.exists(latency_checked) && memory.last_r_cycle.exists(latency_checked)) begin
         longint latency;
         latency = sink.first_out_cycle[latency_checked] - memory.last_r_cycle[latency_checked];
@@ -228,6 +228,7 @@ module pge_tb;
         if (memory.uncontended[latency_checked] &&
             sink.ready_low_before_first_out[latency_checked] < memory.last_r_cycle[latency_checked]) begin
           uncontended_tiles++;
+          uncontended_latency[latency_checked] = int'(latency);
           if (latency > worst_tile_to_out)
             worst_tile_to_out = int'(latency);
           if (latency > TILE_TO_OUT_LIMIT)
@@ -789,7 +790,6 @@ module pge_tb;
     span = sink.last_beat_cycle - sink.first_beat_cycle + 1;
     beats_per_kcycle = int'(sink.beats_total * 1000 / span);
     $display("FIGURE out_beats_per_kcycle %0d", beats_per_kcycle);
-    $display("FIGURE tile_to_out_cycles %0d", worst_tile_to_out);
     $display("FIGURE workload_start_ns %0d", int'(start_time));
     $display("FIGURE workload_end_ns %0d", int'(sink.last_beat_time));
     $display("workload: %0d beats over %0d cycles, %0d uncontended tiles", sink.beats_total, span, uncontended_tiles);
@@ -931,6 +931,46 @@ module pge_tb;
     run_walk(21);
     finish_walk();
     $display("drain stall: %0d tiles without contention in the second walk", uncontended_tiles - earlier_tiles);
+
+    readback_race_walks();
+  endtask
+
+  // The last burst of tiles 1 and 3 of each walk returns 0 to 20 cycles after the tile before has left, so that the
+  // tile completes while its landed strip-0 rows may still be read back
+  task automatic readback_race_walks();
+    descriptor_t d;
+    int first;
+    int late [2];
+    int cycles [2];
+    int after_left [2];
+    memory.configure(20, 20, 100, IN_ORDER, 0, 0, 0);
+    sink.ready_percent = 100;
+    for (int delay = 0; delay <= 20; delay++) begin
+      first = sink.tile_count;
+      late = '{first + 1, first + 3};
+      foreach (late[i])
+        memory.add_hold(late[i], 63, 63, 0, HOLD_UNTIL_OUTPUT, late[i] - 1, delay);
+      d = random_descriptor(0, 0, 1'b1);
+      d.tiles = 12'd3;
+      write_descriptor(24, d);
+      run_walk(24);
+      finish_walk();
+
+      foreach (late[i]) begin
+        cycles[i] = int'(sink.first_out_cycle[late[i]] - memory.last_r_cycle[late[i]]);
+        after_left[i] = int'(memory.last_r_cycle[late[i]] - sink.done_out_cycle[late[i] - 1]);
+        if (!uncontended_latency.exists(late[i]))
+          fail($sformatf("tile %0d of the walk with N %0d not counted as completing without contention", 2*i + 1,
+                         delay));
+      end
+      $display("readback race: N %2d, tile 1 %2d cycles (last R beat %2d cycles after tile 0 left), tile 3 %2d cycles (%2d after tile 2)",
+               delay, cycles[0], after_left[0], cycles[1], after_left[1]);
+    end
+  endtask
+
+  task automatic test_readback_race();
+    load_mask_bank(0);
+    readback_race_walks();
   endtask
 
   task automatic test_interleave();
@@ -1469,6 +1509,7 @@ module pge_tb;
       "first_tile": test_first_tile();
       "late_burst": test_late_burst();
       "drain_stall": test_drain_stall();
+      "readback_race": test_readback_race();
       "interleave": test_interleave();
       "reset_phase": test_reset_phase();
       "core_reset": test_core_reset();
@@ -1482,6 +1523,9 @@ module pge_tb;
     wait_cycles(20);
     if (sink.expected_tiles.size() != 0)
       fail("tiles still expected at the end of the test");
+    // Over every walk of the run, so that later walks of the workload count as well
+    if (uncontended_tiles > 0)
+      $display("FIGURE tile_to_out_cycles %0d", worst_tile_to_out);
     $display("test %s: %0d walks, %0d beats, %0d APB transfers (longest wait %0d pclk), %0d uncontended tiles, worst %0d cycles (any tile %0d)",
              test_name, walks, sink.beats_total, apb.transfers, apb.longest_wait, uncontended_tiles, worst_tile_to_out,
              worst_any_tile_to_out);

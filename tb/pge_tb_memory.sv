@@ -5,8 +5,8 @@ module pge_tb_memory
   input  logic         clk,
   input  logic         rst_n,
   input  longint       cycle,
+  input  logic         out_valid,
   input  logic         out_ready,
-  input  int           output_tiles,
 
   input  logic         arvalid,
   output logic         arready,
@@ -66,7 +66,8 @@ module pge_tb_memory
   longint      last_r_cycle[int];
   bit          uncontended[int];
   longint      out_done_cycle[int];
-  int          tiles_seen = 0;
+  longint      output_beats = 0;
+  longint      offered_beats = 0;
   longint      ready_high_since = 0;
   logic [39:0] observed_ar[$];
   int          error_beats = 0;
@@ -143,7 +144,7 @@ module pge_tb_memory
     last_r_cycle.delete();
     uncontended.delete();
     out_done_cycle.delete();
-    tiles_seen = 0;
+    output_beats = 0;
     observed_ar.delete();
     expected_ar.delete();
     holds.delete();
@@ -275,8 +276,7 @@ module pge_tb_memory
     tile_beats[tile]++;
     if (tile_beats[tile] == 256) begin
       last_r_cycle[tile] = cycle;
-      uncontended[tile] = cycle - ready_high_since >= 16 &&
-                          (tile == 0 || (out_done_cycle.exists(tile - 1) && cycle - out_done_cycle[tile - 1] >= 16));
+      uncontended[tile] = cycle - ready_high_since >= 16 && offered_beats >= 256 * longint'(tile);
     end
     bursts[id].beats++;
     beat_count++;
@@ -309,9 +309,13 @@ module pge_tb_memory
       rvalid <= 1'b0;
       rlast <= 1'b0;
     end else begin
-      while (output_tiles > tiles_seen) begin
-        out_done_cycle[tiles_seen] = cycle - 1;
-        tiles_seen++;
+      // Output beats, offered and taken. The staging counts as empty from the cycle in which the previous tile's last
+      // beat is offered, and a burst held until a tile has left can return in the cycle after that beat is taken.
+      offered_beats = output_beats + (out_valid ? 1 : 0);
+      if (out_valid && out_ready) begin
+        output_beats++;
+        if (output_beats % 256 == 0)
+          out_done_cycle[int'(output_beats / 256) - 1] = cycle;
       end
       if (!out_ready)
         ready_high_since = cycle + 1;

@@ -8,8 +8,7 @@ module pge_tb_sink
   input  logic         out_valid,
   output logic         out_ready,
   input  logic [255:0] out_data,
-  input  logic         out_last,
-  output int           tiles_done
+  input  logic         out_last
 );
   timeunit 1ns;
   timeprecision 1ps;
@@ -57,7 +56,6 @@ module pge_tb_sink
 
   initial begin
     out_ready = 1'b0;
-    tiles_done = 0;
     for (int k = 0; k < 4; k++)
       for (int w = 0; w < 256; w++)
         mask_shadow[k][w] = '0;
@@ -147,7 +145,6 @@ module pge_tb_sink
     if (beat_in_tile == 256) begin
       done_out_cycle[tile_count] = cycle;
       tile_count++;
-      tiles_done <= tile_count;
       beat_in_tile = 0;
       void'(expected_tiles.pop_front());
     end
@@ -181,10 +178,9 @@ module pge_tb_sink
   endfunction
 
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       clear_records();
-      tiles_done <= 0;
-    end else begin
+    else begin
       if (waiting && (!out_valid || out_data != waiting_data || out_last != waiting_last))
         fail($sformatf("output beat changed or withdrawn while out_ready was low (valid %0d)", out_valid));
       waiting = out_valid && !out_ready;
