@@ -247,6 +247,16 @@ Runs
      -
      -
      -
+   * - readback-01
+     - a660606, 1d422cb
+     - RTL and bench: strip 0 of the due tile built while the tile before drains; every read-back race tile 8 cycles
+       (before: up to 23), bench 16 of 16 on A0 and A1, rate and start-up pause unchanged up to the full-rate latency
+     -
+     -
+     -
+     -
+     -
+     -
 
 A dash means the figure does not apply to the run. Each run that decided something has its record beside this table.
 

@@ -12,6 +12,15 @@ hardened flat as level `pge`.
 *Routed layout of run full-07 (release 1.0): tile banks north and south of the staging in the west half, mask banks in
 the east half, the pass-list SRAM in the southeast.*
 
+## RTL after release 1.0
+
+At a660606 `pge_xpose` builds the due tile's strip 0 in the staging while the tile before drains, so a tile that
+completes just after the tile before has left gives its first output beat within 13 cycles (before: up to 23). The
+bench (1d422cb) checks the bound on every tile that completes without contention as the interface document defines
+it, with a directed run of 21 read-back races (run readback-01). **The tables below are of release 1.0's layout,
+built from the RTL before a660606.** A0 and A1 have not yet been laid out and signed off on the new RTL; their bench,
+coverage and mutant figures in the table are of the new RTL.
+
 ## Release 1.0
 
 Release 1.0 is commit eabc9e4. At that commit one `make signoff RECORD=--record THREADS=8`, in a fresh clone with an
@@ -64,11 +73,11 @@ select). The outline is frozen in the locked limits: core 208.224 x 138.240 um, 
 | static IR drop within 2% per rail | 1.10% on VDD, 1.19% on VSS, at the 40 um bump sites | 1.07% and 1.16% | full-07, a1-07 |
 | SLVT at most 25% of cells | 8.82% | 8.82% | full-07, a1-07 |
 | spare cells within 2% of cell area in every region | 0.47 to 1.11% in each of 6 regions | spares record (`runs/a1-07/spares_record.txt`, from `tests/spares_record.py`): 32 used (6 for change 1, 26 for change 2), the rest left | full-07, a1-07 |
-| `bench_out_beats_per_kcycle` at least 990 | 997 | 997; 997 at 108 cycles of read latency, 960 at 120 | full-07, a1-07 |
-| `bench_tile_to_out_cycles` at most 13 | 8 | 8 | full-07, a1-07 |
+| `bench_out_beats_per_kcycle` at least 990 | 997 | 997; 997 at 108 cycles of read latency, 960 at 120 | full-07, a1-07; the same on the new RTL (readback-01) |
+| `bench_tile_to_out_cycles` at most 13 | 8, over every tile that completes without contention (new RTL and bench) | 8 | readback-01 (full-07 and a1-07 gave 8 on the earlier bench, which left out tiles that complete soon after the tile before has left) |
 | about 50,000 cells (estimate) | 41,014 at synthesis, so the planned size is corrected to about 41,000; 49,092 routed | 0 cells added, removed, moved or resized | full-07, a1-07 |
-| coverage 90% of lines and branches | 98.2% and 98.0% | 98.2% and 98.0% | full-07, a1-07 |
-| mutants: 26 of 30, and 14 of 20 in control | 30 of 30, and 19 of 20 | 30 of 30, and 19 of 20 (the same survivor as in A0) | full-07, a1-07 |
+| coverage 90% of lines and branches | 98.2% and 98.0% | 98.2% and 98.0% | readback-01 (`make ci-function` on 1d422cb) |
+| mutants: 26 of 30, and 14 of 20 in control | 30 of 30, and 18 of 20 | 30 of 30, and 18 of 20 (the same survivors as in A0) | readback-01 (`make ci-function` on 1d422cb) |
 | equivalence of the final netlist with its synthesis and with the RTL | both pass | both pass, against the patched RTL | full-07, a1-07 |
 | A1 base layers equal to A0's | | equal: M1 and every layer below it, shape for shape (own check `tests/base_layers.py`; a1-06: 6 M1 shapes differed, a1-04: 73). The sign-off command's frozen check counts 63 new VIA12s as M1 changes and stays open (`tool:` row) | a1-07 |
 | power in the workload window | 124.6 mW (90 mW of it in the SRAMs, typical-only models, so an estimate) | 110.2 mW on A1's workload run | full-07, a1-07 |
@@ -99,7 +108,9 @@ Open:
 - Global route still ends slightly negative (-4.7 ps in full-05 and full-07), so detailed routing starts without setup
   margin; the repair rounds after it take back the 30 ps that routing costs.
 - One mutant survives in control logic (`runs/function-01.rst`); it is implied by the term beside it, so no test can
-  reach it.
+  reach it. Since a660606 a second one survives (`fill_taken` without its hold term, runs/readback-01.rst): no bench run
+  takes a written-through tile while read-back lines are still on their way into the staging.
+- A0 and A1 have not been laid out and signed off on the RTL of a660606.
 
 ## Building and testing
 
