@@ -39,9 +39,11 @@ First review
      - ``drain_stall``: in its first two walks the data of a tile stops in mid-fill and returns 20 to 40 cycles after
        the tile before has left, and in 21 more walks the last burst of tiles 1 and 3 returns 0 to 20 cycles after
        (``+test=readback_race`` runs these alone), the run failing if such a tile is not counted as completing without
-       contention. ``late_burst`` has a tile complete a few cycles after the tile before has left, and so have
-       ``workload`` (its pass at 120 cycles), ``core_reset`` and ``both_resets`` in the A1 testbench. The 13-cycle
-       bound is asserted in every run on every tile that completes without contention as the interface defines it.
+       contention. In eight more walks there, tiles 1 and 3 complete while the last strip of the tile before is leaving
+       with ``out_ready`` low, and the run fails if one completes outside that strip. ``late_burst`` has a tile
+       complete a few cycles after the tile before has left, and so have ``workload`` (its pass at 120 cycles),
+       ``core_reset`` and ``both_resets`` in the A1 testbench. The 13-cycle bound is asserted in every run on every
+       tile that completes without contention as the interface defines it.
    * - R4
      - With interleaved IDs a credit is freed and reissued while its last beat waits in the skid buffer, which then lands
        through the new slot contents.

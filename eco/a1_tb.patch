@@ -1,6 +1,6 @@
 diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
---- a/tb/pge_tb.sv	2026-12-27 13:00:18.120067410 +0000
-+++ b/tb/pge_tb.sv	2026-12-27 13:00:18.127969231 +0000
+--- a/tb/pge_tb.sv	2026-12-27 14:16:18.484754309 +0000
++++ b/tb/pge_tb.sv	2026-12-27 14:16:18.493878738 +0000
 @@ -6,6 +6,8 @@
  
    localparam int TILE_TO_OUT_LIMIT = 13;
@@ -343,7 +343,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
    endtask
  
    // Tiles A, B, C: one burst of B is held until C's first beat, and C waits until A has left
-@@ -1088,6 +1326,29 @@
+@@ -1123,6 +1361,29 @@
        finish_walk();
      end
  
@@ -373,7 +373,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      // A long core reset: ID still answers, core-side accesses are refused and have no effect
      write_list(60, 32'h0f1e_2d3c);
      begin
-@@ -1128,12 +1389,21 @@
+@@ -1163,12 +1424,21 @@
      wait_idle();
      set_enable(2'b01);
      check_irq(1'b1);
@@ -395,7 +395,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
        write = round != 1;
        address = round == 2 ? INT_ENABLE_ADDRESS : mask_address(2, 7, round % 4);
        new_value = round == 2 ? 32'h3 : random_word();
-@@ -1149,8 +1419,8 @@
+@@ -1184,8 +1454,8 @@
            apb_reset_pulse(reset_length);
          end
        join
@@ -406,7 +406,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
        check_irq(1'b1);
        read_value(address, value, error);
        if (error)
-@@ -1227,6 +1497,34 @@
+@@ -1262,6 +1532,34 @@
        finish_walk();
      end
  
@@ -441,7 +441,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      // rst_n in each clk cycle of one pass-list write
      write_list(100, 32'h1234_5678);
      setup_to_done = apb.done_time - apb.setup_time;
-@@ -1335,7 +1633,7 @@
+@@ -1370,7 +1668,7 @@
      if (!error)
        sink.mask_shadow[3][17][95:64] = bank3_word[95:64];
      $display("registers: write to bank 3 early in the walk %s", error ? "refused" : "accepted");
@@ -450,7 +450,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      check_status_busy(started);
      if (!started)
        fail("STATUS.BUSY clear during a walk");
-@@ -1371,13 +1669,13 @@
+@@ -1406,13 +1704,13 @@
      run_walk(1);
      wait_idle();
      check_irq(1'b0);
@@ -466,7 +466,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      check_irq(1'b1);
      set_enable(2'b00);
      check_irq(1'b0);
-@@ -1394,10 +1692,10 @@
+@@ -1429,10 +1727,10 @@
        fail($sformatf("bench error: %0d error responses returned, 3 chosen", memory.error_beats - error_beats_cleared));
      check_irq(1'b1);
      write_expect(INT_STATUS_ADDRESS, 32'h1, 1'b0);
@@ -479,7 +479,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
      check_irq(1'b0);
  
      // START written as BUSY falls; every refused one must leave the walk alone
-@@ -1412,6 +1710,145 @@
+@@ -1447,6 +1745,145 @@
      finish_walk();
    endtask
  
@@ -625,7 +625,7 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
    task automatic test_backpressure();
      descriptor_t d;
      int beats [15];
-@@ -1438,6 +1875,12 @@
+@@ -1473,6 +1910,12 @@
      run_walk(4);
      finish_walk();
      $display("backpressure: %0d cycles with out_ready low", sink.stall_cycles_total);
@@ -639,8 +639,8 @@ diff -ruN a/tb/pge_tb.sv b/tb/pge_tb.sv
  
    // Run
 diff -ruN a/tb/pge_tb_memory.sv b/tb/pge_tb_memory.sv
---- a/tb/pge_tb_memory.sv	2026-12-27 13:00:18.120560504 +0000
-+++ b/tb/pge_tb_memory.sv	2026-12-27 13:00:18.128969063 +0000
+--- a/tb/pge_tb_memory.sv	2026-12-27 14:16:18.484937682 +0000
++++ b/tb/pge_tb_memory.sv	2026-12-27 14:16:18.494862048 +0000
 @@ -54,6 +54,7 @@
    longint      error_beat_numbers[$];
    logic [31:0] seed = 0;
@@ -749,8 +749,8 @@ diff -ruN a/tb/pge_tb_memory.sv b/tb/pge_tb_memory.sv
          accept_address();
        ar_waiting = arvalid && !arready;
 diff -ruN a/tb/pge_tb_pkg.sv b/tb/pge_tb_pkg.sv
---- a/tb/pge_tb_pkg.sv	2026-12-27 13:00:18.120644410 +0000
-+++ b/tb/pge_tb_pkg.sv	2026-12-27 13:00:18.129273963 +0000
+--- a/tb/pge_tb_pkg.sv	2026-12-27 14:16:18.485015748 +0000
++++ b/tb/pge_tb_pkg.sv	2026-12-27 14:16:18.495154215 +0000
 @@ -33,6 +33,7 @@
    localparam int INTERLEAVE = 2;
    localparam int HOLD_UNTIL_OUTPUT = 0;
@@ -768,9 +768,9 @@ diff -ruN a/tb/pge_tb_pkg.sv b/tb/pge_tb_pkg.sv
    function automatic logic [15:0] list_address(int register_index);
      return PASS_LIST_ADDRESS + 16'(4 * register_index);
 diff -ruN a/tb/pge_tb_sink.sv b/tb/pge_tb_sink.sv
---- a/tb/pge_tb_sink.sv	2026-12-27 13:00:18.120705194 +0000
-+++ b/tb/pge_tb_sink.sv	2026-12-27 13:00:18.129481662 +0000
-@@ -44,6 +44,16 @@
+--- a/tb/pge_tb_sink.sv	2026-12-27 14:16:18.485067255 +0000
++++ b/tb/pge_tb_sink.sv	2026-12-27 14:16:18.495422988 +0000
+@@ -45,6 +45,16 @@
    int           failures = 0;
    int           stall_cycles_total = 0;
  
@@ -787,7 +787,7 @@ diff -ruN a/tb/pge_tb_sink.sv b/tb/pge_tb_sink.sv
    logic [255:0] rows [64][4];
    tile_t        current;
    bit           waiting = 0;
-@@ -77,6 +87,27 @@
+@@ -78,6 +88,27 @@
      return expected_tiles.size() * 256 - beat_in_tile;
    endfunction
  
@@ -815,7 +815,7 @@ diff -ruN a/tb/pge_tb_sink.sv b/tb/pge_tb_sink.sv
    function automatic void load_rows(tile_t t);
      for (int n = 0; n < nozzles; n++)
        for (int b = 0; b < burst_beats; b++)
-@@ -167,6 +198,8 @@
+@@ -168,6 +199,8 @@
    endfunction
  
    function automatic void clear_records();
@@ -824,7 +824,7 @@ diff -ruN a/tb/pge_tb_sink.sv b/tb/pge_tb_sink.sv
      expected_tiles.delete();
      first_out_cycle.delete();
      ready_low_before_first_out.delete();
-@@ -190,6 +223,7 @@
+@@ -194,6 +227,7 @@
          stall_cycles_total++;
          ready_low_cycle = cycle;
        end

@@ -966,6 +966,41 @@ module pge_tb;
       $display("readback race: N %2d, tile 1 %2d cycles (last R beat %2d cycles after tile 0 left), tile 3 %2d cycles (%2d after tile 2)",
                delay, cycles[0], after_left[0], cycles[1], after_left[1]);
     end
+
+    // Tiles 1 and 3 complete while the last strip of the tile before leaves, so that lines of their strip 0 are still
+    // to be staged. Their last four bursts, and in half of the walks their first four, wait for the next tile's first
+    // beat, which the skid buffer takes shortly before the group of the tile before is free. out_ready then falls for
+    // 30 or 40 cycles in that last strip.
+    for (int walk = 0; walk < 8; walk++) begin
+      int stall_beat;
+      int offered[2];
+      stall_beat = 240 + 4 * (walk % 4);
+      first = sink.tile_count;
+      late = '{first + 1, first + 3};
+      foreach (late[i]) begin
+        memory.add_hold(late[i], 60, 63, 0, HOLD_UNTIL_FIRST_BEAT, late[i] + 1, 8);
+        if (walk >= 4)
+          memory.add_hold(late[i], 0, 3, 0, HOLD_UNTIL_FIRST_BEAT, late[i] + 1, 8);
+        sink.stalls.push_back('{tile: late[i] - 1, beat: stall_beat, length: 30 + 10 * i});
+      end
+      d = random_descriptor(0, 0, 1'b1);
+      d.tiles = 12'd4;
+      write_descriptor(24, d);
+      run_walk(24);
+      finish_walk();
+
+      foreach (late[i]) begin
+        cycles[i] = int'(sink.first_out_cycle[late[i]] - memory.last_r_cycle[late[i]]);
+        after_left[i] = int'(sink.done_out_cycle[late[i] - 1] - memory.last_r_cycle[late[i]]);
+        offered[i] = int'(memory.last_r_cycle[late[i]] - sink.last_strip_offered_cycle[late[i] - 1]);
+        if (after_left[i] <= 0 || offered[i] < 0)
+          fail($sformatf("tile %0d of walk %0d completed %0d cycles before the tile before left and %0d cycles after its last strip was offered",
+                         2*i + 1, walk, after_left[i], offered[i]));
+      end
+      $display("readback race: rows %0s held, out_ready low from beat %0d, tile 1 complete %2d cycles before tile 0 left (%2d after its last strip was offered) and out %2d cycles later, tile 3 %2d before tile 2 left (%2d after) and out %2d later",
+               walk >= 4 ? "0-3 and 60-63" : "60-63", stall_beat, after_left[0], offered[0], cycles[0], after_left[1],
+               offered[1], cycles[1]);
+    end
   endtask
 
   task automatic test_readback_race();

@@ -35,6 +35,7 @@ module pge_tb_sink
   longint       ready_low_before_first_out[int];
   longint       ready_low_cycle = -1;
   longint       done_out_cycle[int];
+  longint       last_strip_offered_cycle[int];
   int           tile_count = 0;
   int           beat_in_tile = 0;
   longint       beats_total = 0;
@@ -171,6 +172,7 @@ module pge_tb_sink
     first_out_cycle.delete();
     ready_low_before_first_out.delete();
     done_out_cycle.delete();
+    last_strip_offered_cycle.delete();
     tile_count = 0;
     beat_in_tile = 0;
     waiting = 0;
@@ -186,6 +188,8 @@ module pge_tb_sink
       waiting = out_valid && !out_ready;
       waiting_data = out_data;
       waiting_last = out_last;
+      if (out_valid && beat_in_tile == 240 && !last_strip_offered_cycle.exists(tile_count))
+        last_strip_offered_cycle[tile_count] = cycle;
       if (!out_ready) begin
         stall_cycles_total++;
         ready_low_cycle = cycle;
