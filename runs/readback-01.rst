@@ -133,3 +133,19 @@ over the bound.
 one survived in ``fill_taken``: with its hold term stuck at 0, the register is high only in the cycle after a
 written-through tile is taken, which matters only when such a tile is taken while read-back lines are still on their
 way into the staging. No run of the bench made that happen.
+
+271558d adds eight walks to ``drain_stall`` in which tiles 1 and 3 hold their last bursts until the next tile's first R
+beat plus 8 cycles while ``out_ready`` falls for 30 or 40 cycles in the last strip of the tile before, so that they
+complete while that strip leaves (the walk fails otherwise). On the real design::
+
+    readback race: rows 60-63 held, out_ready low from beat 240, tile 1 complete 26 cycles before tile 0 left
+                   (19 after its last strip was offered) and out 29 cycles later, ...
+    readback race: rows 0-3 and 60-63 held, out_ready low from beat 252, tile 1 complete  3 cycles before tile 0 left
+                   (42 after its last strip was offered) and out  8 cycles later, ...
+
+With mutant 95 on, the run stops at the first of them::
+
+    BENCH FAIL at cycle 602018 (602018500): walk stalled: 1024 beats due, 32 bursts outstanding, 96 AR expected
+
+The mutation check on that bench (in a worktree at 1d422cb with the change, the content of 271558d): mutants 30 of 30
+and 19 of 20 in control, with only the ``drain_done`` survivor left; bench 16 of 16 on A0 and A1, figures unchanged.

@@ -77,7 +77,7 @@ select). The outline is frozen in the locked limits: core 208.224 x 138.240 um, 
 | `bench_tile_to_out_cycles` at most 13 | 8, over every tile that completes without contention (new RTL and bench) | 8 | readback-01 (full-07 and a1-07 gave 8 on the earlier bench, which left out tiles that complete soon after the tile before has left) |
 | about 50,000 cells (estimate) | 41,014 at synthesis, so the planned size is corrected to about 41,000; 49,092 routed | 0 cells added, removed, moved or resized | full-07, a1-07 |
 | coverage 90% of lines and branches | 98.2% and 98.0% | 98.2% and 98.0% | readback-01 (`make ci-function` on 1d422cb) |
-| mutants: 26 of 30, and 14 of 20 in control | 30 of 30, and 18 of 20 | 30 of 30, and 18 of 20 (the same survivors as in A0) | readback-01 (`make ci-function` on 1d422cb) |
+| mutants: 26 of 30, and 14 of 20 in control | 30 of 30, and 19 of 20 | 30 of 30, and 19 of 20 (the same survivor as in A0) | readback-01 (on the bench of 271558d; A1 on 1d422cb gave 18 of 20) |
 | equivalence of the final netlist with its synthesis and with the RTL | both pass | both pass, against the patched RTL | full-07, a1-07 |
 | A1 base layers equal to A0's | | equal: M1 and every layer below it, shape for shape (own check `tests/base_layers.py`; a1-06: 6 M1 shapes differed, a1-04: 73). The sign-off command's frozen check counts 63 new VIA12s as M1 changes and stays open (`tool:` row) | a1-07 |
 | power in the workload window | 124.6 mW (90 mW of it in the SRAMs, typical-only models, so an estimate) | 110.2 mW on A1's workload run | full-07, a1-07 |
@@ -108,8 +108,7 @@ Open:
 - Global route still ends slightly negative (-4.7 ps in full-05 and full-07), so detailed routing starts without setup
   margin; the repair rounds after it take back the 30 ps that routing costs.
 - One mutant survives in control logic (`runs/function-01.rst`); it is implied by the term beside it, so no test can
-  reach it. Since a660606 a second one survives (`fill_taken` without its hold term, runs/readback-01.rst): no bench run
-  takes a written-through tile while read-back lines are still on their way into the staging.
+  reach it.
 - A0 and A1 have not been laid out and signed off on the RTL of a660606.
 
 ## Building and testing
