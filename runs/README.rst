@@ -257,6 +257,16 @@ Runs
      -
      -
      -
+   * - full-09
+     - a660606
+     - A0 on the new RTL with release 1.0's flow, from an empty build folder: detailed route reached; the first repair
+       round stopped on GRT-0703; not signed off
+     - -216.9
+     - -15,734
+     - +2.7
+     - 0
+     - 0 (router)
+     - 8,204
 
 A dash means the figure does not apply to the run. Each run that decided something has its record beside this table.
 

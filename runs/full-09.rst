@@ -1,0 +1,90 @@
+full-09: A0 laid out on the RTL of a660606, stopped in the first post-route repair round
+==========================================================================================
+
+``make final THREADS=8`` in a fresh clone of main at a660606 with an empty build folder, started 2026-12-27 12:50.
+The flow is release 1.0's; only ``pge_xpose`` differs. Synthesis gave 41,263 cells (release 1.0's RTL in the same
+flow, rebuilt beside it for comparison: 41,027), 225 of the difference in ``pge_xpose``.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - setup WNS, SS (ps)
+     - hold, FF (ps)
+     - note
+   * - placement repair
+     - 13:05
+     - -0.6
+     - -2.9
+     - 43,763 cells
+   * - tree
+     - 13:13
+     - -3.2
+     - +3.9
+     - 49,259 cells; worst paths the column select and the staging's row-gate enables
+   * - global route, after three rounds
+     - 13:44
+     - -184.0
+     - +5.7
+     - rounds read -352.4, -128.7, -100.9 ps (release 1.0: -12.3, -40.7, -21.8, and -4.7 at the end); 0 overflow
+       after 19 extra iterations
+   * - detailed route, extracted
+     - 14:57
+     - -216.9
+     - +2.7
+     - TNS -15,734 ps, 117 slew misses, 0 router markers (release 1.0: -36.9 ps and 13 slew misses)
+   * - repair round 1
+     - 15:21
+     - stopped
+     -
+     - ``repair_timing`` ended the stage with ``[ERROR GRT-0703] No segment was found in the routing that connects
+       to the pin position``, under ``global_route -start_incremental`` (``flow/eco.tcl``, line 74)
+
+Cause of the setup gap
+----------------------
+
+The same two path families lead at every stage from the tree on, and they led in release 1.0 as well: the registered
+column select (``u_staging.transposed_select`` and ``normal_select``) through the column multiplexers to
+``beat_data``, and the hold buffer's head (``head_info``) and ``through_valid`` to the enables of the staging's row
+clock gates. At the tree stage both were within 4 ps on the placement estimate. The first global route read them
+350 ps worse, where release 1.0 read its worst path 27 ps better than its tree stage. After global route the worst
+enable path ends in an ``AND3x1`` that drives two split clock gates' enables over 36.8 fF, at 429 ps of slew and
+189 ps of delay, and the worst select path runs 164 um from the multiplexer at x = 41 um to ``beat_data[162]`` at
+x = 205 um.
+
+The first global route needed 19 extra iterations to clear its overflow, where release 1.0's flow, rebuilt at
+37ef625 for the comparison, needed 5. A global route of each tree-stage database without the extra iterations
+(``-congestion_iterations 0``, scratch script) gives, in 20 um bins of the core (x to the east, y to the north):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - overflowing edges
+     - total overflow
+     - largest bins
+   * - full-09 (a660606)
+     - 1,025
+     - 7,407
+     - x 100 to 120, y 20 to 40 and 40 to 60: 2,193 and 3,108
+   * - release 1.0's RTL (37ef625)
+     - 535
+     - 9,477
+     - x 40 to 60, y 60 to 100: 2,732 and 1,441; x 160 to 180, y 20 to 40: 2,567
+
+Release 1.0's congestion lies in the staging and beside the pass-list SRAM, away from its worst paths. In full-09
+most of it lies in the band between the south tile banks and the mask banks (x 100 to 120 um), which the column select
+and the row-gate enable nets cross on their way east, and 2,433 cells fill 56% of that band at the tree stage (staging
+flip-flops, column multiplexers and 199 repair buffers). The placement repair also ended far apart: full-09 at -0.6 ps
+on the placement estimate, release 1.0's RTL at -152.5 ps (its worst paths long wires to the tile banks' address pins),
+so the new netlist's placement met its estimate by packing the band that the global route then had to detour around.
+
+Not done
+--------
+
+The repair rounds, the clock balance stage, the final database, A1 and both sign-offs did not run. The RTL of
+a660606 has therefore no signed-off layout, and release 1.0's layout and figures stand for the RTL before it.

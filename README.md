@@ -17,9 +17,14 @@ the east half, the pass-list SRAM in the southeast.*
 At a660606 `pge_xpose` builds the due tile's strip 0 in the staging while the tile before drains, so a tile that
 completes just after the tile before has left gives its first output beat within 13 cycles (before: up to 23). The
 bench (1d422cb) checks the bound on every tile that completes without contention as the interface document defines
-it, with a directed run of 21 read-back races (run readback-01). **The tables below are of release 1.0's layout,
-built from the RTL before a660606.** A0 and A1 have not yet been laid out and signed off on the new RTL; their bench,
-coverage and mutant figures in the table are of the new RTL.
+it, with directed read-back race walks (run readback-01). **The tables below are of release 1.0's layout, built from
+the RTL before a660606.** The bench, coverage and mutant figures in the table are of the new RTL.
+
+A0 has no signed-off layout of the new RTL yet. Run full-09 laid it out with release 1.0's flow from an empty build
+folder: global route ended at -184.0 ps of setup slack (release 1.0: -4.7), detailed route at -216.9 ps on extraction
+(release 1.0: -36.9), and the first post-route repair round stopped on a router error (GRT-0703). The leading paths
+are those that led in release 1.0 too, the column select into `beat_data` and the enables of the staging's row clock
+gates, but the first global route read them 350 ps worse than the tree stage's estimate. A1 was not rebuilt on it.
 
 ## Release 1.0
 
@@ -109,7 +114,9 @@ Open:
   margin; the repair rounds after it take back the 30 ps that routing costs.
 - One mutant survives in control logic (`runs/function-01.rst`); it is implied by the term beside it, so no test can
   reach it.
-- A0 and A1 have not been laid out and signed off on the RTL of a660606.
+- **A0 and A1 have not been laid out and signed off on the RTL of a660606** (full-09 stopped after detailed route at
+  -216.9 ps of setup slack, and its first repair round on GRT-0703). Release 1.0 stays the signed-off layout, of the
+  RTL before the tile-to-output mend.
 
 ## Building and testing
 
