@@ -62,7 +62,9 @@ global_route -start_incremental
 # Slew and capacitance first, then setup if a miss remains, then hold at the fast corner with a
 # margin, with the kit's hold cells, as in the tree stage
 repair_design
-# Setup with a margin for what the estimate of the changed nets misses, RVT first as in repair_setup
+# Setup with a margin for what the estimate of the changed nets misses, RVT first as in repair_setup. In run full-09
+# repair stopped under the incremental global route on GRT-0703 (no route segment reaches the pin position). A pin
+# swap moves a net to another pin of its cell, so it is left out here.
 set margin $::env(ECO_SETUP_MARGIN)
 set_dont_use {*_L *_SL}
 foreach flavour {{} *_L *_SL} {
@@ -70,7 +72,7 @@ foreach flavour {{} *_L *_SL} {
   if {$flavour ne ""} {
     unset_dont_use $flavour
   }
-  repair_timing -setup -setup_margin $margin -repair_tns 100 -max_passes 200
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -max_passes 200 -skip_pin_swap
 }
 set_dont_use {*_L *_SL}
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
