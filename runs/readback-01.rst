@@ -149,3 +149,9 @@ With mutant 95 on, the run stops at the first of them::
 
 The mutation check on that bench (in a worktree at 1d422cb with the change, the content of 271558d): mutants 30 of 30
 and 19 of 20 in control, with only the ``drain_done`` survivor left; bench 16 of 16 on A0 and A1, figures unchanged.
+
+``make soak`` and ``make a1-soak`` with ``SOAK_SEEDS=25 SOAK_FIRST=3000`` on the bench of 271558d (the sign-off
+command's own bench, 300 more runs a revision)::
+
+    A0: PASS  bench        304 of 304 items passed
+    A1: PASS  bench        304 of 304 items passed
