@@ -63,8 +63,9 @@ global_route -start_incremental
 # margin, with the kit's hold cells, as in the tree stage
 repair_design
 # Setup with a margin for what the estimate of the changed nets misses, RVT first as in repair_setup. In run full-09
-# repair stopped under the incremental global route on GRT-0703 (no route segment reaches the pin position). A pin
-# swap moves a net to another pin of its cell, so it is left out here.
+# each setup pass stopped under the incremental global route on GRT-0703 (no route segment reaches the pin position),
+# with pin swaps left out as well. The moves made up to that point stand, the stop is logged, and the next flavour
+# and the hold repair go on, so the detailed router still gets every changed net.
 set margin $::env(ECO_SETUP_MARGIN)
 set_dont_use {*_L *_SL}
 foreach flavour {{} *_L *_SL} {
@@ -72,7 +73,9 @@ foreach flavour {{} *_L *_SL} {
   if {$flavour ne ""} {
     unset_dont_use $flavour
   }
-  repair_timing -setup -setup_margin $margin -repair_tns 100 -max_passes 200 -skip_pin_swap
+  if {[catch {repair_timing -setup -setup_margin $margin -repair_tns 100 -max_passes 200 -skip_pin_swap} error]} {
+    puts "eco: setup repair stopped: $error"
+  }
 }
 set_dont_use {*_L *_SL}
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
