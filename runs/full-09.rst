@@ -1,5 +1,5 @@
-full-09: A0 laid out on the RTL of a660606, stopped in the first post-route repair round
-==========================================================================================
+full-09: A0 laid out on the RTL of a660606, -139.4 ps of setup slack after the first post-route repair round
+============================================================================================================
 
 ``make final THREADS=8`` in a fresh clone of main at a660606 with an empty build folder, started 2026-12-27 12:50.
 The flow is release 1.0's; only ``pge_xpose`` differs. Synthesis gave 41,263 cells (release 1.0's RTL in the same
@@ -83,8 +83,50 @@ flip-flops, column multiplexers and 199 repair buffers). The placement repair al
 on the placement estimate, release 1.0's RTL at -152.5 ps (its worst paths long wires to the tile banks' address pins),
 so the new netlist's placement met its estimate by packing the band that the global route then had to detour around.
 
+Repair rounds after the stop
+----------------------------
+
+In the same clone, ``make final THREADS=8`` was run again from the routed database, which the stage hashes kept, with
+two changes to ``flow/eco.tcl``:
+
+* cbcbf5f left pin swaps out of setup repair. The round stopped on GRT-0703 all the same, at the start of its first
+  setup pass, so pin swaps were not the cause.
+* b7b6f02 catches the error of a setup pass, logs ``eco: setup repair stopped: GRT-0703``, keeps the moves made up to
+  that point and goes on. A scratch copy of the round without the incremental global route (a full global route and
+  detailed route after repair) ran through without the error, with 41 pin swaps among its moves and +10.0 ps on the
+  estimate, but its detailed route was a full one, about an hour a round, so the flow keeps the incremental route.
+
+With b7b6f02 each of the three setup passes of round 1 stopped on GRT-0703 after some moves (-187.0, -162.1 and
+-44.5 ps on the estimate at the starts of the RVT, LVT and SLVT passes). The round added 73 cells, moved or resized
+105 and routed 363 nets again, with 0 router markers. On extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS, SS (ps)
+     - TNS (ps)
+     - hold, FF (ps)
+     - slew misses
+   * - detailed route
+     - -216.9
+     - -15,734
+     - +2.7
+     - 117
+   * - repair round 1 (b7b6f02)
+     - -139.4
+     - -5,055
+     - +5.0
+     - 23
+
+The worst path is still the column select, ``u_staging.transposed_select[4]`` to ``beat_data[48]``. Round 2 read
+-139.4 ps, and its first setup pass stopped on GRT-0703 again.
+
 Not done
 --------
 
-The repair rounds, the clock balance stage, the final database, A1 and both sign-offs did not run. The RTL of
-a660606 has therefore no signed-off layout, and release 1.0's layout and figures stand for the RTL before it.
+The layout did not reach timing closure in this run. The clock balance stage, the final database, A1 and both
+sign-offs were not reached before the record was written. The RTL of a660606 has therefore no signed-off layout,
+and release 1.0's layout and figures stand for the RTL before it. Two things stand in the way: the congestion in the
+band that the column select and the row-gate enables cross, which costs 350 ps between the tree stage and global
+route, and GRT-0703, which cuts every setup pass of the post-route repair short on this layout.
