@@ -62,10 +62,9 @@ global_route -start_incremental
 # Slew and capacitance first, then setup if a miss remains, then hold at the fast corner with a
 # margin, with the kit's hold cells, as in the tree stage
 repair_design
-# Setup with a margin for what the estimate of the changed nets misses, RVT first as in repair_setup. In run full-09
-# each setup pass stopped under the incremental global route on GRT-0703 (no route segment reaches the pin position),
-# with pin swaps left out as well. The moves made up to that point stand, the stop is logged, and the next flavour
-# and the hold repair go on, so the detailed router still gets every changed net.
+# Setup with a margin for what the estimate of the changed nets misses, RVT first as in repair_setup. Buffers are not
+# removed, since under the incremental global route the first setup pass of run full-09 stopped on GRT-0703 (no route
+# segment reaches the pin position) a few moves after it had removed two, and without removal the passes ran through.
 set margin $::env(ECO_SETUP_MARGIN)
 set_dont_use {*_L *_SL}
 foreach flavour {{} *_L *_SL} {
@@ -73,9 +72,7 @@ foreach flavour {{} *_L *_SL} {
   if {$flavour ne ""} {
     unset_dont_use $flavour
   }
-  if {[catch {repair_timing -setup -setup_margin $margin -repair_tns 100 -max_passes 200 -skip_pin_swap} error]} {
-    puts "eco: setup repair stopped: $error"
-  }
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -max_passes 200 -skip_buffer_removal
 }
 set_dont_use {*_L *_SL}
 unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
