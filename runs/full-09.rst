@@ -87,18 +87,21 @@ Repair rounds after the stop
 ----------------------------
 
 In the same clone, ``make final THREADS=8`` was run again from the routed database, which the stage hashes kept, with
-two changes to ``flow/eco.tcl``:
+changes to ``flow/eco.tcl``:
 
 * cbcbf5f left pin swaps out of setup repair. The round stopped on GRT-0703 all the same, at the start of its first
-  setup pass, so pin swaps were not the cause.
-* b7b6f02 catches the error of a setup pass, logs ``eco: setup repair stopped: GRT-0703``, keeps the moves made up to
-  that point and goes on. A scratch copy of the round without the incremental global route (a full global route and
-  detailed route after repair) ran through without the error, with 41 pin swaps among its moves and +10.0 ps on the
-  estimate, but its detailed route was a full one, about an hour a round, so the flow keeps the incremental route.
+  setup pass.
+* b7b6f02 caught the error of a setup pass, logged it, kept the moves made up to that point and went on. Each of the
+  three setup passes of round 1 then stopped on GRT-0703 after some moves (-187.0, -162.1 and -44.5 ps on the estimate
+  at the starts of the RVT, LVT and SLVT passes). The round added 73 cells, moved or resized 105 and routed 363 nets
+  again, with 0 router markers.
+* A verbose scratch copy of the round showed the first setup pass stop on GRT-0703 a few moves after it had removed
+  two buffers. With ``-skip_buffer_removal``, and pin swaps allowed again, the three passes ran through without the
+  error and reached +10.1 ps on the estimate. f99405e makes that the flow's setting and takes out the two changes
+  above. A scratch copy without the incremental global route (a full global route and detailed route after repair)
+  had also run through, but its detailed route was a full one, about an hour a round.
 
-With b7b6f02 each of the three setup passes of round 1 stopped on GRT-0703 after some moves (-187.0, -162.1 and
--44.5 ps on the estimate at the starts of the RVT, LVT and SLVT passes). The round added 73 cells, moved or resized
-105 and routed 363 nets again, with 0 router markers. On extraction:
+On extraction, with the rounds of b7b6f02:
 
 .. list-table::
    :header-rows: 1
@@ -119,14 +122,15 @@ With b7b6f02 each of the three setup passes of round 1 stopped on GRT-0703 after
      - +5.0
      - 23
 
-The worst path is still the column select, ``u_staging.transposed_select[4]`` to ``beat_data[48]``. Round 2 read
--139.4 ps, and its first setup pass stopped on GRT-0703 again.
+The worst path is still the column select, ``u_staging.transposed_select[4]`` to ``beat_data[48]``. The rounds were
+started once more from the routed database with f99405e at 17:23; their results were not in when this record was
+written.
 
 Not done
 --------
 
-The layout did not reach timing closure in this run. The clock balance stage, the final database, A1 and both
+The layout did not reach timing closure in this session. The clock balance stage, the final database, A1 and both
 sign-offs were not reached before the record was written. The RTL of a660606 has therefore no signed-off layout,
-and release 1.0's layout and figures stand for the RTL before it. Two things stand in the way: the congestion in the
+and release 1.0's layout and figures stand for the RTL before it. Two things stood in the way: the congestion in the
 band that the column select and the row-gate enables cross, which costs 350 ps between the tree stage and global
-route, and GRT-0703, which cuts every setup pass of the post-route repair short on this layout.
+route, and GRT-0703, which cut every setup pass of the post-route repair short until f99405e.
