@@ -260,11 +260,11 @@ Runs
    * - full-09
      - a660606
      - A0 on the new RTL with release 1.0's flow, from an empty build folder: -216.9 ps after detailed route; the first
-       repair round stopped on GRT-0703, and with its setup passes cut short (b7b6f02) reached -139.4 ps; not
+       repair round stopped on GRT-0703; without buffer removal (f99405e) it ran through and reached -135.4 ps; not
        signed off
-     - -139.4
-     - -5,055
-     - +5.0
+     - -135.4
+     - -1,421
+     - +4.8
      - 0
      - 0 (router)
      - 8,204

@@ -1,4 +1,4 @@
-full-09: A0 laid out on the RTL of a660606, -139.4 ps of setup slack after the first post-route repair round
+full-09: A0 laid out on the RTL of a660606, -135.4 ps of setup slack after the first post-route repair round
 ============================================================================================================
 
 ``make final THREADS=8`` in a fresh clone of main at a660606 with an empty build folder, started 2026-12-27 12:50.
@@ -101,7 +101,7 @@ changes to ``flow/eco.tcl``:
   above. A scratch copy without the incremental global route (a full global route and detailed route after repair)
   had also run through, but its detailed route was a full one, about an hour a round.
 
-On extraction, with the rounds of b7b6f02:
+On extraction:
 
 .. list-table::
    :header-rows: 1
@@ -116,15 +116,23 @@ On extraction, with the rounds of b7b6f02:
      - -15,734
      - +2.7
      - 117
-   * - repair round 1 (b7b6f02)
+   * - repair round 1 (b7b6f02, passes cut short)
      - -139.4
      - -5,055
      - +5.0
      - 23
+   * - repair round 1 (f99405e): 195 cells added, 421 moved or resized, 1,123 nets routed again, 0 router markers
+     - -135.4
+     - -1,421
+     - +4.8
+     - 19
 
-The worst path is still the column select, ``u_staging.transposed_select[4]`` to ``beat_data[48]``. The rounds were
-started once more from the routed database with f99405e at 17:23; their results were not in when this record was
-written.
+With f99405e, started again from the routed database at 17:23, the repair passes ran through and read +10.1 ps on
+their estimate, and the TNS fell to a tenth of the routed layout's, but the worst path on extraction stayed 145 ps
+below the estimate: ``u_staging.transposed_select[12]`` to ``beat_data[234]`` at -135.4 ps, the next one at -76.0 ps.
+Round 2 read -135.4 ps and then made only small changes (5 cells added, 23 moved or resized, 61 nets routed again),
+since its estimate of the changed nets again saw no miss. Its result, and the later stages, were not in when this
+record was written.
 
 Not done
 --------

@@ -23,9 +23,9 @@ the RTL before a660606.** The bench, coverage and mutant figures in the table ar
 A0 has no signed-off layout of the new RTL yet. Run full-09 laid it out with release 1.0's flow from an empty build
 folder: global route ended at -184.0 ps of setup slack (release 1.0: -4.7) and detailed route at -216.9 ps on
 extraction (release 1.0: -36.9). The first post-route repair round stopped on a router error (GRT-0703) in every setup
-pass; with the passes cut short and their moves kept (b7b6f02) it reached -139.4 ps. Without buffer removal
-(f99405e) the passes run through in a scratch copy of the round, to +10.1 ps on the estimate; the rounds were started
-again with it. The leading paths are those that
+pass. Without buffer removal (f99405e) the passes run through, to +10.1 ps on their estimate, and the round gave
+-135.4 ps and a TNS of -1,421 ps on extraction: one column-select path into `beat_data[234]` stays 145 ps below its
+estimate, the next one is at -76.0 ps. The leading paths are those that
 led in release 1.0 too, the column select into `beat_data` and the enables of the staging's row clock gates, but the
 first global route read them 350 ps worse than the tree stage's estimate, in a congested band between the south tile
 banks and the mask banks. A1 was not rebuilt on it.
@@ -118,11 +118,11 @@ Open:
   margin; the repair rounds after it take back the 30 ps that routing costs.
 - One mutant survives in control logic (`runs/function-01.rst`); it is implied by the term beside it, so no test can
   reach it.
-- **A0 and A1 have not been laid out and signed off on the RTL of a660606** (full-09: -139.4 ps of setup slack after
-  the first post-route repair round, with every setup pass cut short by GRT-0703). Release 1.0 stays the signed-off
+- **A0 and A1 have not been laid out and signed off on the RTL of a660606** (full-09: -135.4 ps of setup slack after
+  the first post-route repair round). Release 1.0 stays the signed-off
   layout, of the RTL before the tile-to-output mend. The flow needs a placement that keeps the band between the
   south tile banks and the mask banks clear for the column select and the row-gate enables; the post-route repair
-  runs without buffer removal since f99405e, which GRT-0703 no longer cuts short in a scratch round.
+  runs without buffer removal since f99405e, and GRT-0703 no longer cuts it short.
 
 ## Building and testing
 
