@@ -55,6 +55,7 @@ HOLD_MARGIN   ?= 5
 
 # Routing
 ROUTE_ADJUSTMENT ?= 0.25
+UPPER_ROUTE_ADJUSTMENT ?= 0.10
 ROUTE_HOLD_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 10
 CLOCK_SKEW_GOAL ?= 70
@@ -122,7 +123,7 @@ $(STAMPS)/cts.sha: $(OUT)/4_place.odb FORCE
 	  flow/clock_report.tcl flow/clock_walk.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(CLOCK_GATE_GROUP) $(CLOCK_GATE_SPAN) $(CLOCK_GATE_CELL) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_TAPS) $(CLOCK_TRUNK_BUFFER) $(CLOCK_TAP_BUFFER) $(CLOCK_TAP_STEP) $(CLOCK_TREE_ARGS) $(HOLD_MARGIN) $(SCAN_ENABLE_BUFFER) $(SCAN_ENABLE_LEAF) $(SCAN_ENABLE_SPAN))
 
 $(STAMPS)/groute.sha: $(OUT)/5_cts.odb FORCE
-	$(call hash_inputs,$< flow/setup.tcl flow/global_route.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(ROUTE_ADJUSTMENT) $(ROUTE_HOLD_MARGIN))
+	$(call hash_inputs,$< flow/setup.tcl flow/global_route.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(ROUTE_ADJUSTMENT) $(UPPER_ROUTE_ADJUSTMENT) $(ROUTE_HOLD_MARGIN))
 
 $(STAMPS)/droute.sha: $(OUT)/6_1_groute.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/detail_route.tcl,)
@@ -200,8 +201,8 @@ $(OUT)/5_cts.odb: $(STAMPS)/cts.sha
 
 # Global route with repair on its parasitics and antenna repair
 $(OUT)/6_1_groute.odb: $(STAMPS)/groute.sha
-	$(call step,6_1_groute,REPAIR_VT_LIST="$(REPAIR_VT_LIST)" ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) \
-	  $(OPENROAD) flow/global_route.tcl)
+	$(call step,6_1_groute,REPAIR_VT_LIST="$(REPAIR_VT_LIST)" ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) UPPER_ROUTE_ADJUSTMENT=$(UPPER_ROUTE_ADJUSTMENT) \
+	  ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) $(OPENROAD) flow/global_route.tcl)
 
 # Detailed route
 $(OUT)/6_2_droute.odb: $(STAMPS)/droute.sha

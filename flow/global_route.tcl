@@ -9,9 +9,14 @@ set ::clock_tree_built 1
 set ::pge_scan_free 1
 read_sdc constraints/pge_func.sdc
 
-# Signals on M2 to M7, the clock from M4 up, every layer derated alike
+# Signals on M2 to M7, the clock on M6 and M7. Over the SRAMs, which block M1 to M4, M6 is the only
+# east-west layer, and the mask banks' read data and the staging's column cross all four of them
+# there. M6 and M7 are derated less than the layers below, which carry the cells' pin access: with
+# every layer at 0.25, routes over the mask banks detoured up to four times their length and the
+# first round read -352 ps (full-09), with M6 and M7 at 0.10 it read +20.9 ps on the same database.
 set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M2-M5 $::env(ROUTE_ADJUSTMENT)
+set_global_routing_layer_adjustment M6-M7 $::env(UPPER_ROUTE_ADJUSTMENT)
 set reports $::env(REPORT_DIR)
 # A few overflowing edges are left to the detailed router rather than stopping the run
 global_route -congestion_iterations 30 -congestion_report_file $reports/6_1_congestion.rpt -verbose \
