@@ -134,6 +134,39 @@ Round 2 read -135.4 ps and then made only small changes (5 cells added, 23 moved
 since its estimate of the changed nets again saw no miss. Its result, and the later stages, were not in when this
 record was written.
 
+The congestion figures, read again
+----------------------------------
+
+The per-bin overflow above was read once more after this record, from the same two scratch reports. Most of the total
+lies in single gcells on the roots of the clock taps and the spine (``clknet_0_clk_tap_2``, ``clk_spine``), which
+carry the double-spacing rule: each such gcell reads a usage of about 200 against a capacity of 21, the router's count
+of the rule rather than crowding, and release 1.0's RTL has the same (5,677 of full-09's 7,407, and 8,676 of the
+9,477). The 3,108 and 2,193 in the band at x 100 to 120 um are such gcells, all on ``clknet_0_clk_tap_2``. Without
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - horizontal overflow
+     - vertical overflow
+     - largest bins (horizontal)
+   * - full-09 (a660606)
+     - 1,678
+     - 52
+     - x 120 to 140, y 100 to 120 and 120 to 140: 500 and 287; x 80 to 100, y 100 to 120: 301
+   * - release 1.0's RTL (37ef625)
+     - 793
+     - 8
+     - x 80 to 100, y 80 to 100: 153; x 80 to 100, y 100 to 120: 105
+
+The crowding is east-west, at the corners of the mask banks and the north tile banks. The SRAMs block M1 to M4, so
+over them M6 is the only east-west layer, and the mask banks' read data and the staging's column cross them on it. On
+the first repair round's database the net from ``wire18036`` to ``beat_data[234]`` is routed over 293.7 um for a
+half-perimeter of 120.0 um (118 um of it on M5), and the net from ``place14783`` over 223.3 um for 74.4 um. The
+global-route guides of nets centred over the mask banks (x 120 to 160 um, y 80 to 120 um) are 1.83 times their
+half-perimeter in full-09 and 1.45 times in release 1.0's RTL. Run full-10 follows from this.
+
 Not done
 --------
 
