@@ -129,13 +129,13 @@ $(STAMPS)/droute.sha: $(OUT)/6_1_groute.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/detail_route.tcl,)
 
 $(STAMPS)/eco.sha: $(OUT)/6_2_droute.odb FORCE
-	$(call hash_inputs,$< flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN))
+	$(call hash_inputs,$< flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/route_changed.tcl flow/eco_markers.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN))
 
 $(STAMPS)/slew.sha: $(OUT)/6_3_eco.odb FORCE
-	$(call hash_inputs,$< flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_slew.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN))
+	$(call hash_inputs,$< flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/route_changed.tcl flow/eco_markers.tcl flow/eco_slew.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN))
 
 $(STAMPS)/clock.sha: $(OUT)/6_3_slew.odb FORCE
-	$(call hash_inputs,$< flow/setup.tcl flow/extract.tcl flow/eco_clock.tcl flow/clock_walk.tcl flow/eco.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(CLOCK_SKEW_GOAL))
+	$(call hash_inputs,$< flow/setup.tcl flow/extract.tcl flow/eco_clock.tcl flow/clock_walk.tcl flow/eco.tcl flow/route_changed.tcl flow/eco_markers.tcl flow/repair.tcl flow/report.tcl constraints/pge_func.sdc,$(REPAIR_VT_LIST) $(HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(CLOCK_SKEW_GOAL))
 
 $(STAMPS)/final.sha: $(OUT)/6_3_clock.odb FORCE
 	$(call hash_inputs,$< flow/setup.tcl flow/final.tcl flow/report.tcl flow/clock_report.tcl flow/clock_walk.tcl flow/scripts/stream_gds.py constraints/pge_func.sdc,$(REPAIR_VT_LIST))
@@ -208,31 +208,46 @@ $(OUT)/6_1_groute.odb: $(STAMPS)/groute.sha
 $(OUT)/6_2_droute.odb: $(STAMPS)/droute.sha
 	$(call step,6_2_droute,REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/detail_route.tcl)
 
+# Router markers that a repair round leaves, cleared in up to two sessions of their own. A round that
+# routes nothing writes no marker report, so each recipe below first removes the reports of its rounds.
+define clear_markers
+	$(call step,$(1)_markers_1,STAGE=$(1) REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/eco_markers.tcl)
+	$(call step,$(1)_markers_2,STAGE=$(1) REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/eco_markers.tcl)
+endef
+
 # Repair on extracted parasitics, and the nets that it changed routed again, in two rounds: each
 # round's estimate of what it changed is checked by the next round's extraction
 $(OUT)/6_3_eco.odb: $(STAMPS)/eco.sha
+	rm -f $(REPORTS)/6_3_eco_1_route_drc.rpt* $(REPORTS)/6_3_eco_route_drc.rpt*
 	$(call step,6_3_extract_1,STAGE=6_2_droute REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/extract.tcl)
 	$(call step,6_3_eco_1,ECO_INPUT=6_2_droute ECO_OUTPUT=6_3_eco_1 REPAIR_VT_LIST="$(REPAIR_VT_LIST)" \
 	  HOLD_MARGIN=$(HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(OPENROAD) flow/eco.tcl)
+	$(call clear_markers,6_3_eco_1)
 	$(call step,6_3_extract_2,STAGE=6_3_eco_1 REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/extract.tcl)
 	$(call step,6_3_eco_2,ECO_INPUT=6_3_eco_1 ECO_OUTPUT=6_3_eco REPAIR_VT_LIST="$(REPAIR_VT_LIST)" \
 	  HOLD_MARGIN=$(HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(OPENROAD) flow/eco.tcl)
+	$(call clear_markers,6_3_eco)
 
 # A last round for nets that are still over the slew limit on the extracted layout
 $(OUT)/6_3_slew.odb: $(STAMPS)/slew.sha
+	rm -f $(REPORTS)/6_3_slew_route_drc.rpt*
 	$(call step,6_3_extract_3,STAGE=6_3_eco REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/extract.tcl)
 	$(call step,6_3_slew,ECO_INPUT=6_3_eco ECO_OUTPUT=6_3_slew REPAIR_VT_LIST="$(REPAIR_VT_LIST)" \
 	  HOLD_MARGIN=$(HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(OPENROAD) flow/eco_slew.tcl)
+	$(call clear_markers,6_3_slew)
 
 # Clock balance on the extracted layout: a tap whose latest sink is more than CLOCK_SKEW_GOAL after the
 # tree's earliest sink loses the buffers ahead of its root; then a repair round on the new extraction
 $(OUT)/6_3_clock.odb: $(STAMPS)/clock.sha
+	rm -f $(REPORTS)/6_3_clock_edit_route_drc.rpt* $(REPORTS)/6_3_clock_route_drc.rpt*
 	$(call step,6_3_extract_4,STAGE=6_3_slew REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/extract.tcl)
 	$(call step,6_3_clock_edit,ECO_INPUT=6_3_slew ECO_OUTPUT=6_3_clock_edit CLOCK_SKEW_GOAL=$(CLOCK_SKEW_GOAL) \
 	  REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/eco_clock.tcl)
+	$(call clear_markers,6_3_clock_edit)
 	$(call step,6_3_extract_5,STAGE=6_3_clock_edit REPAIR_VT_LIST="$(REPAIR_VT_LIST)" $(OPENROAD) flow/extract.tcl)
 	$(call step,6_3_clock,ECO_INPUT=6_3_clock_edit ECO_OUTPUT=6_3_clock REPAIR_VT_LIST="$(REPAIR_VT_LIST)" \
 	  HOLD_MARGIN=$(HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(OPENROAD) flow/eco.tcl)
+	$(call clear_markers,6_3_clock)
 
 # Fill, the final database, netlist and DEF, and the GDS streamed from them
 $(OUT)/6_final.gds: $(STAMPS)/final.sha

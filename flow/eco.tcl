@@ -134,66 +134,9 @@ set added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]
 puts "eco: $added cells added, $touched cells moved or resized, $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
-# The router can stop on a pin that finds no access point beside the old wires (DRT-1231), on a net
-# that repair never touched. That net loses its wires too and the router starts again.
-#
-# Markers that the router cannot clear lie against wires that it keeps: round 1 of run full-10 stayed
-# at 459 from its 3rd iteration to its 64th. Every net that such a marker names then loses its wires
-# and is routed again, up to three times.
 set drc_report $reports/${output}_route_drc.rpt
-for {set pass 0} {$pass <= 3} {incr pass} {
-  if {$pass > 0} {
-    set channel [open $drc_report]
-    set marker_nets [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
-    close $channel
-    set cleared 0
-    foreach entry $marker_nets {
-      set name [string range $entry 4 end]
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ ""} $name]]
-      }
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-      incr rerouted
-    }
-    puts "eco: pass $pass, $markers markers left, $cleared of their nets are routed again"
-    if {$cleared == 0} break
-  }
-  for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {
-      tee -variable route_log [list detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
-    } error]
-    if {!$failed} break
-    if {$attempt > 10 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-      error $error
-    }
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ ""} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: no instance $inst_name"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    puts "eco: $pin_name has no access point; net [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
+source flow/route_changed.tcl
 
-  set markers 0
-  if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set markers [regexp -all -line {^\s*violation type} [read $channel]]
-    close $channel
-  }
-  if {$markers == 0} break
-}
 set summary [open $reports/${output}_summary.txt w]
 puts $summary "cells added                                  $added"
 puts $summary "cells moved or resized                       $touched"
