@@ -34,9 +34,8 @@ Clocks and resets
 
 ``clk`` runs at 1.0 GHz from the memory controller's divider and enters at the northwest corner. The block's own tree
 reaches every register within 350 ps of the pin, with at most 80 ps of skew, so the chip-level tree should balance the
-block as one sink at its ``clk`` pin. The latencies to use at the top are those of the routed block (run full-07,
-release 1.0: the own clock check on the sign-off command's parasitics, and the command's mean arrival at the port
-registers):
+block as one sink at its ``clk`` pin. The latencies to use at the top are those of the routed block (run full-10: the
+own clock check on the sign-off command's parasitics, and the command's mean arrival at the port registers):
 
 .. list-table::
    :header-rows: 1
@@ -45,16 +44,16 @@ registers):
      - registers and SRAMs, earliest to latest
      - mean at the port registers
    * - SS
-     - 260 to 336 ps
+     - 264 to 334 ps
      - 273 ps
    * - TT
-     - 213 to 268 ps
-     - 220 ps
+     - 213 to 262 ps
+     - 217 ps
    * - FF
-     - 185 to 234 ps
-     - 192 ps
+     - 184 to 226 ps
+     - 188 ps
 
-``pclk`` runs at 100 MHz and is asynchronous to ``clk``; its registers see it 117 to 153 ps after the pin at SS.
+``pclk`` runs at 100 MHz and is asynchronous to ``clk``; its registers see it 93 to 126 ps after the pin at SS.
 
 Both resets are asserted low and may be asynchronous at the pins. Each is synchronized inside the block. ``rst_n`` must stay
 low for at least 30 ns and ``presetn`` for at least 30 ns. The AXI interconnect port of the engine must be reset together
@@ -86,7 +85,7 @@ Power
 The block has one supply pair, VDD and VSS. Its grid ends in a mesh on M8 and M9. The package bumps above the block are
 expected on a 40 um pitch for each rail. The block's IR-drop analysis feeds each rail at every bump site of that pitch, on
 the M9 straps under the bump, so a chip that places the bumps further apart must repeat the analysis. The block's static
-drop is held to 2% of the supply at its own feed points, and it is 1.10% on VDD and 1.19% on VSS in run full-07, with
+drop is held to 2% of the supply at its own feed points, and it is 1.11% on VDD and 1.21% on VSS in run full-10, with
 the SRAMs taken at the plan's fixed power (5, 3 and 1 mW). The chip's own drop from bump to pad comes on top, so the chip
 budget must leave room for it.
 

@@ -268,6 +268,27 @@ Runs
      - 0
      - 0 (router)
      - 8,204
+   * - full-10
+     - 4077161, 1c749f6
+     - A0 on the new RTL with M6 and M7 derated by 0.10 in global route, and router markers cleared in sessions of
+       their own after each repair round: global route +2.5 ps, detailed route -26.1 ps, final +9.5 ps; SIGNOFF
+       PASS
+     - +9.5
+     - 0
+     - +0.7
+     - 0
+     - 0 (router)
+     - 8,135
+   * - a1-09
+     - 1c749f6
+     - A1 rebuilt on full-10's A0 in the same ``make signoff``: M1 and cells equal to A0's, one routing pass; setup
+       missed on change 1's credit path and one slew miss on a staging enable; not signed off
+     - -25.8
+     - -98.1
+     - +0.7
+     - 0
+     - 0 (router)
+     - 8,135
 
 A dash means the figure does not apply to the run. Each run that decided something has its record beside this table.
 

@@ -7,30 +7,35 @@ through a two-tile SRAM buffer and a register transpose, applies the pass mask a
 1.0 GHz, 32 GB/s, which matches one LPDDR5-8000 x32 channel. The block is ASAP7, about 41,000 standard cells and 13 SRAMs,
 hardened flat as level `pge`.
 
-![routed pge](runs/full-07/layout.png)
+![routed pge](runs/full-10/layout.png)
 
-*Routed layout of run full-07 (release 1.0): tile banks north and south of the staging in the west half, mask banks in
-the east half, the pass-list SRAM in the southeast.*
+*Routed layout of run full-10 (A0 of the current RTL): tile banks north and south of the staging in the west half,
+mask banks in the east half, the pass-list SRAM in the southeast.*
 
-## RTL after release 1.0
+## Current RTL and layout
 
 At a660606 `pge_xpose` builds the due tile's strip 0 in the staging while the tile before drains, so a tile that
 completes just after the tile before has left gives its first output beat within 13 cycles (before: up to 23). The
 bench (1d422cb) checks the bound on every tile that completes without contention as the interface document defines
-it, with directed read-back race walks (run readback-01). **The tables below are of release 1.0's layout, built from
-the RTL before a660606.** The bench, coverage and mutant figures in the table are of the new RTL.
+it, with directed read-back race walks (run readback-01).
 
-A0 has no signed-off layout of the new RTL yet. Run full-09 laid it out with release 1.0's flow from an empty build
-folder: global route ended at -184.0 ps of setup slack (release 1.0: -4.7) and detailed route at -216.9 ps on
-extraction (release 1.0: -36.9). The first post-route repair round stopped on a router error (GRT-0703) in every setup
-pass. Without buffer removal (f99405e) the passes run through, to +10.1 ps on their estimate, and the round gave
--135.4 ps and a TNS of -1,421 ps on extraction: one column-select path into `beat_data[234]` stays 145 ps below its
-estimate, the next one is at -76.0 ps. The leading paths are those that
-led in release 1.0 too, the column select into `beat_data` and the enables of the staging's row clock gates, but the
-first global route read them 350 ps worse than the tree stage's estimate, in a congested band between the south tile
-banks and the mask banks. A1 was not rebuilt on it.
+**A0 of this RTL is signed off.** At 1c749f6 one `make signoff RECORD=--record THREADS=8` (run full-10) gave SIGNOFF
+PASS on `pge` (29 checks, nothing pending): setup +9.5 ps at SS, hold +0.7 ps at FF, no slew, capacitance, routing or
+DRC miss. Two flow changes made this layout close where release 1.0's flow left it at -135.4 ps (full-09):
 
-## Release 1.0
+- Global route derates M6 and M7 by 0.10 instead of 0.25 (4077161). M6 is the only east-west layer over the SRAMs, and
+  with the stock derating routes over the mask banks detoured up to four times their length. Global route now ends at
+  +2.5 ps (full-09: -184.0) and detailed route at -26.1 ps on extraction (full-09: -216.9).
+- After each post-route repair round, the nets named in the router's leftover markers are routed again in a session
+  of their own (`flow/eco_markers.tcl`, 1c749f6). The first round left 459 markers, and one such pass left 0.
+
+**A1 rebuilt on it is not signed off** (run a1-09, in the same `make signoff`). The A1 flow made both changes on 32
+spare cells with no cell added, moved or resized, and A1's M1 and cells equal A0's. Setup misses by 25.8 ps at SS on
+change 1's new credit path through x1 spares (20 endpoints, TNS -98.1 ps), and change 2's tap on `beats_passed[3]`
+slows the staging's row-gate enables, one of which is 3.1 ps over the slew limit. The frozen check still counts the
+new VIA12s as M1 changes (62), as it did on release 1.0's A1.
+
+## Release 1.0 (RTL before a660606)
 
 Release 1.0 is commit eabc9e4. At that commit one `make signoff RECORD=--record THREADS=8`, in a fresh clone with an
 empty build folder, built A0 and A1 from the committed files and ran both sign-off configurations and every own check
@@ -59,70 +64,74 @@ and the base-layer check stands in for it. The A0 database and release 1.0 are u
 
 ## Targets and results
 
-Figures name the run that made them; records are in `runs/`. The placed and routed databases of full-07 are byte for
-byte those of full-05, and its final database that of full-06 (MD5), so full-06's records also describe the release
-layout. Run full-08 (f951998) rebuilt the same A0 databases and repeated every A0 figure below, and its A1 (a1-08)
-the same A1 databases as a1-07.
+Figures name the run that made them; records are in `runs/`. A0 is run full-10 (1c749f6), the layout of the current
+RTL; A1 is run a1-09, built on it in the same `make signoff`, which misses setup (see above). Release 1.0's figures, of the RTL before a660606, are in `runs/full-07.rst` and
+`runs/a1-07.rst`.
 
 RTL freeze: commit a583c22, with later changes to the staging's column select (ae687ed, then 32769a7: one registered
-select). The outline is frozen in the locked limits: core 208.224 x 138.240 um, die 212.544 x 142.560 um (30,300 um2).
+select) and to the read-back of the due tile (a660606). The outline is frozen in the locked limits: core 208.224 x
+138.240 um, die 212.544 x 142.560 um (30,300 um2).
 
 | target (specification) | A0: measured | A1: measured | run |
 |---|---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | setup +13.4 ps, every mode and corner | +12.0 ps at SS, +161.3 at TT, +201.1 at FF (a1-04: -71.3 ps at SS) | full-07, a1-07 |
-| hold at FF, 8 ps uncertainty | +5.1 ps | +5.1 ps | full-07, a1-07 |
-| port budgets: AXI 400 ps, stream 450 ps, APB 5 ns, from the mean clock arrival | pass; port skew 19.3 ps of 50 at SS | pass; port skew 19.2 ps | full-07, a1-07 |
-| modes `func` and `shift` at 100 MHz, full scan, clock gating | both modes timed; 8 chains flush through the final netlist | 8 chains flush, with the 4 used spare flip-flops | full-07, a1-07 |
-| outline about 3:2, 48% starting utilization, die at most 30,301 um2 | core 208.2 x 138.2 um (1.51:1), 47.7% at floorplan, die 30,300 um2 | same outline, pins and placement | full-07 |
-| clock insertion at most 350 ps, every corner | 335.5 ps at SS, 267.7 at TT, 234.0 at FF, both modes (own check, sign-off parasitics) | 335.6, 268.8, 235.0 ps | full-07, a1-07 |
-| clock skew at most 80 ps | 75.5 ps at SS, 54.9 at TT, 48.8 at FF, both modes (own check) | 74.8, 55.5, 49.4 ps | full-07, a1-07 |
-| clock pin slew at TT at most 60 ps (sign-off limit) | 59.8 ps | 59.8 ps | full-07, a1-07 |
-| signals on M1 to M7, M8 and M9 for power | routing passes with signals on M2 to M7; DRC 0 markers beyond the stock rules; LVS passes | DRC, LVS, routing pass | full-07, a1-07 |
-| slew and capacitance limits | pass, worst slew 313.6 ps of 320 at SS | pass, worst slew 313.9 ps | full-07, a1-07 |
-| static IR drop within 2% per rail | 1.10% on VDD, 1.19% on VSS, at the 40 um bump sites | 1.07% and 1.16% | full-07, a1-07 |
-| SLVT at most 25% of cells | 8.82% | 8.82% | full-07, a1-07 |
-| spare cells within 2% of cell area in every region | 0.47 to 1.11% in each of 6 regions | spares record (`runs/a1-07/spares_record.txt`, from `tests/spares_record.py`): 32 used (6 for change 1, 26 for change 2), the rest left | full-07, a1-07 |
-| `bench_out_beats_per_kcycle` at least 990 | 997 | 997; 997 at 108 cycles of read latency, 960 at 120 | full-07, a1-07; the same on the new RTL (readback-01) |
-| `bench_tile_to_out_cycles` at most 13 | 8, over every tile that completes without contention (new RTL and bench) | 8 | readback-01 (full-07 and a1-07 gave 8 on the earlier bench, which left out tiles that complete soon after the tile before has left) |
-| about 50,000 cells (estimate) | 41,014 at synthesis, so the planned size is corrected to about 41,000; 49,092 routed | 0 cells added, removed, moved or resized | full-07, a1-07 |
-| coverage 90% of lines and branches | 98.2% and 98.0% | 98.2% and 98.0% | readback-01 (`make ci-function` on 1d422cb) |
-| mutants: 26 of 30, and 14 of 20 in control | 30 of 30, and 19 of 20 | 30 of 30, and 19 of 20 (the same survivor as in A0) | readback-01 (on the bench of 271558d; A1 on 1d422cb gave 18 of 20) |
-| equivalence of the final netlist with its synthesis and with the RTL | both pass | both pass, against the patched RTL | full-07, a1-07 |
-| A1 base layers equal to A0's | | equal: M1 and every layer below it, shape for shape (own check `tests/base_layers.py`; a1-06: 6 M1 shapes differed, a1-04: 73). The sign-off command's frozen check counts 63 new VIA12s as M1 changes and stays open (`tool:` row) | a1-07 |
-| power in the workload window | 124.6 mW (90 mW of it in the SRAMs, typical-only models, so an estimate) | 110.2 mW on A1's workload run | full-07, a1-07 |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | setup +9.5 ps at SS, +163.8 at TT, +233.8 at FF; `shift` +493.2 at SS | **-25.8 ps at SS** (20 endpoints, TNS -98.1 ps, change 1's credit path); +155.8 at TT, +226.9 at FF; `shift` +493.2 | full-10, a1-09 |
+| hold at FF, 8 ps uncertainty | +0.7 ps (`scan_in[7]` to a scan input); +7.4 at SS, +6.4 at TT | +0.7 ps (the same path as A0); +8.3 at SS, +6.4 at TT | full-10, a1-09 |
+| port budgets: AXI 400 ps, stream 450 ps, APB 5 ns, from the mean clock arrival | pass; port skew 26.8 ps of 50 at SS | pass; port skew 26.8 ps | full-10, a1-09 |
+| modes `func` and `shift` at 100 MHz, full scan, clock gating | both modes timed; 8 chains flush through the final netlist | both modes timed | full-10, a1-09 |
+| outline about 3:2, 48% starting utilization, die at most 30,301 um2 | core 208.2 x 138.2 um (1.51:1), 47.6% at floorplan, die 30,300 um2 | same outline, pins and placement | full-10 |
+| clock insertion at most 350 ps, every corner | 333.7 ps at SS, 262.4 at TT, 226.0 at FF, both modes (own check, sign-off parasitics) | not reported (own check not finished at this commit) | full-10, a1-09 |
+| clock skew at most 80 ps | 69.8 ps at SS, 49.7 at TT, 41.6 at FF, both modes (own check) | not reported (own check not finished at this commit) | full-10, a1-09 |
+| clock pin slew at TT at most 60 ps (sign-off limit) | 38.5 ps | 38.5 ps | full-10, a1-09 |
+| signals on M1 to M7, M8 and M9 for power | routing passes with signals on M2 to M7; DRC 0 markers beyond the stock rules; LVS passes | routing (0 router markers), DRC and LVS pass | full-10, a1-09 |
+| slew and capacitance limits | pass, worst slew 317.2 ps of 320 at SS | **1 pin over: 323.1 ps** at a staging row-gate enable | full-10, a1-09 |
+| static IR drop within 2% per rail | 1.11% on VDD, 1.21% on VSS, at the 40 um bump sites | 1.08% and 1.18% | full-10, a1-09 |
+| SLVT at most 25% of cells | 9.74% (4,823 of 49,532 cells) | not reported (own check not finished at this commit) | full-10, a1-09 |
+| spare cells within 2% of cell area in every region | 0.43 to 1.15% in each of 6 regions | 32 used by the plan (6 for change 1, 26 for change 2); spares record not written | full-10, a1-09 |
+| `bench_out_beats_per_kcycle` at least 990 | 997 | 997; 997 at 108 cycles of read latency, 960 at 120 | full-10, a1-09 |
+| `bench_tile_to_out_cycles` at most 13 | 8, over every tile that completes without contention | 8 | full-10, a1-09 |
+| about 50,000 cells (estimate) | 41,250 at synthesis, so the planned size is corrected to about 41,000; 49,532 routed | 0 cells added, removed, moved or resized | full-10, a1-09 |
+| coverage 90% of lines and branches | 98.2% and 98.0% | 98.2% and 98.0% | full-10, a1-09 |
+| mutants: 26 of 30, and 14 of 20 in control | 30 of 30, and 19 of 20 | 30 of 30, and 19 of 20 (the same survivor as in A0) | full-10, a1-09 |
+| equivalence of the final netlist with its synthesis and with the RTL | both pass | both pass, against the patched RTL | full-10, a1-09 |
+| A1 base layers equal to A0's | | M1 and the cells as in A0 (`flow/scripts/a1_compare.py`); the sign-off command's frozen check counts 62 new VIA12s as M1 changes and stays open (`tool:` row) | a1-09 |
+| power in the workload window | 126.2 mW (SRAMs by typical-only models, so an estimate) | 111.8 mW on A1's workload run | full-10, a1-09 |
 
 ## Status
 
 Closed: the specification (`doc/`), the Murphi models and the Python reference model (both with the A1 rules), the full
 RTL, the testbench with twelve runs, constraints for both modes, the flow from synthesis to GDS with its clock balance
 stage, and `make signoff`, which builds A0 and A1, runs both sign-off configurations and every own check, and writes the
-views of both revisions. A0 passes the sign-off command, its release bars and every own check from an empty build
-folder at one commit (full-07, and again byte for byte at f951998 in full-08): the designed clock trunk, balanced on extraction, meets insertion and skew at every
-corner in both modes; setup, hold and slew pass after the post-route repair rounds. A1's two changes on spare cells
-pass every check of the sign-off command except the frozen M1 count, and A1's base layers, M1 included, equal A0's
-(a1-07). A seed soak, every bench run of each revision with 500 more seeds (6,000 runs each, soak-01), found one miss: the
-tile-to-output figure counted a tile whose sink stalled after its last R beat. The interface document and the bench
-now exclude such a tile; the RTL did not change, and both soaks then pass. The flow's clock report and clock balance
-stage share one walk of the clock network (`flow/clock_walk.tcl`); the own check `tests/clock_check.tcl` keeps its
-own, so that it shares no code with the flow that it checks. CI runs the flow through global placement, legalized without timing repair, and took 13 minutes on a clean
-clone of f265025 (33 before), 22 minutes on 0f78e2d with a flow run beside it.
+views of both revisions. A0 of the current RTL passes the sign-off command and its own checks (full-10, at 1c749f6):
+the designed clock trunk, balanced on extraction, meets insertion and skew at every corner in both modes, and setup,
+hold and slew pass after one post-route repair round. A1 is rebuilt on this A0 with M1 and cells equal to A0's, but misses setup and one slew limit (a1-09). A seed soak, every bench run of each revision with 500 more
+seeds (6,000 runs each, soak-01), found one miss: the tile-to-output figure counted a tile whose sink stalled after its
+last R beat. The interface document and the bench now exclude such a tile, and both soaks then pass. The flow's clock
+report and clock balance stage share one walk of the clock network (`flow/clock_walk.tcl`); the own check
+`tests/clock_check.tcl` keeps its own, so that it shares no code with the flow that it checks. CI runs the flow
+through global placement, legalized without timing repair, and took 13 minutes on a clean clone of 4077161.
+
+Every post-route script in the tree is part of the current flow, so none is kept only for an earlier layout. The
+release 1.0 layout is rebuilt from eabc9e4.
 
 Open:
-- **A1 frozen M1** (`signoff/pending`, a1-07): the frozen check counts every new VIA12 as a change of M1 (63). A
-  metal-only change on this kit needs them, since every cell pin is on M1 and no A0 wire reaches a used spare gate's output. Run again on a1-07's database, the check gives the same count.
-  The M1 mask itself is unchanged (`tests/base_layers.py`, `make a1-base-layers`), so the item is listed as a fault of
-  the check (`tool:`), with that own check standing in. A1 is therefore not signed off.
-- `--release` was run on A0 in full-07, not again in full-08, whose database is the same.
-- Clock-pin slew at TT (59.8 ps of 60), worst signal slew (313.6 of 320 ps) and hold (+5.1 ps) pass with little margin.
-- Global route still ends slightly negative (-4.7 ps in full-05 and full-07), so detailed routing starts without setup
-  margin; the repair rounds after it take back the 30 ps that routing costs.
-- One mutant survives in control logic (`runs/function-01.rst`); it is implied by the term beside it, so no test can
-  reach it.
-- **A0 and A1 have not been laid out and signed off on the RTL of a660606** (full-09: -135.4 ps of setup slack after
-  the first post-route repair round). Release 1.0 stays the signed-off
-  layout, of the RTL before the tile-to-output mend. The flow needs a placement that keeps the band between the
-  south tile banks and the mask banks clear for the column select and the row-gate enables; the post-route repair
-  runs without buffer removal since f99405e, and GRT-0703 no longer cuts it short.
+- **A1 setup and slew** (a1-09): -25.8 ps at SS on change 1's credit path through x1 spares, and 323.1 ps of slew
+  (limit 320) on a staging row-gate enable that change 2's tap on `beats_passed[3]` loads. The A1 plan
+  (`flow/scripts/a1_plan.py`) needs a spare buffer on that tap and a faster credit path; neither was tried.
+- **A1 frozen M1** (`signoff/pending`): the frozen check counts every new VIA12 as a change of M1 (62 in a1-09, 63 in
+  a1-07). A metal-only change on this kit needs them, since every cell pin is on M1 and no A0 wire reaches a used
+  spare gate's output. Run again with the same sign-off command (1.6d) on the new A1, the check gives the same kind of
+  count. The M1 mask itself is unchanged (`tests/base_layers.py`, `make a1-base-layers`), so the item is listed as a
+  fault of the check (`tool:`), with that own check standing in.
+- `--release` was not run on full-10's A0; it was run on release 1.0's (full-07).
+- Hold at FF (+0.7 ps, from the `scan_in[7]` port into the first flop of its chain) and the worst signal slew (317.2 of
+  320 ps, a staging clock gate's enable) pass with little margin. The flow's own report on the same database read
+  +5.3 ps of hold; the difference was not traced.
+- The first repair round's detailed route leaves markers that only a second session clears (459, full-10); each such
+  session costs about 30 minutes.
+- One mutant survives in control logic (`drain_done`, `runs/function-01.rst`); it is implied by the term beside it, so
+  no test can reach it.
+- A0 at 130 cycles of read latency, above the full-rate range, loses 2% of output rate (readback-01). This is not a
+  stated figure.
 
 ## Building and testing
 
