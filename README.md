@@ -30,7 +30,8 @@ DRC miss. Two flow changes made this layout close where release 1.0's flow left 
   of their own (`flow/eco_markers.tcl`, 1c749f6). The first round left 459 markers, and one such pass left 0.
 
 **A1 rebuilt on it is not signed off** (run a1-09, in the same `make signoff`). The A1 flow made both changes on 32
-spare cells with no cell added, moved or resized, and A1's M1 and cells equal A0's. Setup misses by 25.8 ps at SS on
+spare cells with no cell added, moved or resized, and A1's M1 and cells equal A0's by the flow's comparison
+(`flow/scripts/a1_compare.py`; the own check `tests/base_layers.py` had not finished at this commit). Setup misses by 25.8 ps at SS on
 change 1's new credit path through x1 spares (20 endpoints, TNS -98.1 ps), and change 2's tap on `beats_passed[3]`
 slows the staging's row-gate enables, one of which is 3.1 ps over the slew limit. The frozen check still counts the
 new VIA12s as M1 changes (62), as it did on release 1.0's A1.
@@ -48,7 +49,7 @@ RECORD=--record THREADS=8` from an empty build folder (full-08) rebuilt A0 byte 
 from placement to `6_final.odb`, has the release's MD5, the GDS differs only in its dates, and the sign-off command
 and every own check repeat full-07's figures. A1 in the same run repeated a1-07's databases (run a1-08).
 
-## A1 after the release
+## A1 of release 1.0
 
 At 5df05e8, `make a1 a1-signoff RECORD=--record THREADS=8` in a fresh clone rebuilt A1 on release 1.0's A0 database
 (run a1-07). Change 1 reads its count test from a register of its own, built on a spare flip-flop. The touched nets
@@ -65,8 +66,8 @@ and the base-layer check stands in for it. The A0 database and release 1.0 are u
 ## Targets and results
 
 Figures name the run that made them; records are in `runs/`. A0 is run full-10 (1c749f6), the layout of the current
-RTL; A1 is run a1-09, built on it in the same `make signoff`, which misses setup (see above). Release 1.0's figures, of the RTL before a660606, are in `runs/full-07.rst` and
-`runs/a1-07.rst`.
+RTL; A1 is run a1-09, built on it in the same `make signoff`, which misses setup (see above). Release
+1.0's figures, of the RTL before a660606, are in `runs/full-07.rst` and `runs/a1-07.rst`.
 
 RTL freeze: commit a583c22, with later changes to the staging's column select (ae687ed, then 32769a7: one registered
 select) and to the read-back of the due tile (a660606). The outline is frozen in the locked limits: core 208.224 x
