@@ -71,9 +71,20 @@ RTL, routing, DRC, LVS, IR drop 1.08% on VDD and 1.18% on VSS, power 111.8 mW, c
 26.8 ps, and the goals (0 cells added, removed, moved or resized; 69 nets routed again).
 
 The frozen group was run again as part of this sign-off with the same command (1.6d), since the ``tool:`` row was to be
-tried once more. It still counts each new VIA12 as a change of M1 (62, where a1-07 had 63), so the row stays. A1's own
-checks after the command (base layers, clock, scan flush, spares record) had not finished when this record was
-written and are not reported here.
+tried once more. It still counts each new VIA12 as a change of M1 (62, where a1-07 had 63), so the row stays.
+
+Own checks
+----------
+
+In the same ``make signoff``, after the command:
+
+- Base layers (``tests/base_layers.py``): **pass**, 11 layers compared and none differs.
+- Clock in both modes (latest, earliest, skew): 333.7 / 263.9 / 69.8 ps at SS, 262.4 / 212.8 / 49.6 at TT, 226.0 /
+  184.4 / 41.6 at FF: pass.
+- Scan flush through all 8 chains with the four used spare flip-flops, and SLVT 9.74%: pass. A0's planted faults were
+  caught again on A1, and of A1's own, a moved spare (in the spares record and in the comparison) and a plan pin left on
+  its A0 net were caught. The last of them (an extra M1 box in A0's GDS) had not ended when this record was written.
+- Spares record (``runs/a1-09/spares_record.txt``): 32 used, 6 for change 1 and 26 for change 2, the rest left. Pass.
 
 Not done
 --------

@@ -30,8 +30,8 @@ DRC miss. Two flow changes made this layout close where release 1.0's flow left 
   of their own (`flow/eco_markers.tcl`, 1c749f6). The first round left 459 markers, and one such pass left 0.
 
 **A1 rebuilt on it is not signed off** (run a1-09, in the same `make signoff`). The A1 flow made both changes on 32
-spare cells with no cell added, moved or resized, and A1's M1 and cells equal A0's by the flow's comparison
-(`flow/scripts/a1_compare.py`; the own check `tests/base_layers.py` had not finished at this commit). Setup misses by 25.8 ps at SS on
+spare cells with no cell added, moved or resized, and A1's M1 and cells equal A0's (own check `tests/base_layers.py`:
+11 layers compared, none differs). Setup misses by 25.8 ps at SS on
 change 1's new credit path through x1 spares (20 endpoints, TNS -98.1 ps), and change 2's tap on `beats_passed[3]`
 slows the staging's row-gate enables, one of which is 3.1 ps over the slew limit. The frozen check still counts the
 new VIA12s as M1 changes (62), as it did on release 1.0's A1.
@@ -78,23 +78,23 @@ select) and to the read-back of the due tile (a660606). The outline is frozen in
 | core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | setup +9.5 ps at SS, +163.8 at TT, +233.8 at FF; `shift` +493.2 at SS | **-25.8 ps at SS** (20 endpoints, TNS -98.1 ps, change 1's credit path); +155.8 at TT, +226.9 at FF; `shift` +493.2 | full-10, a1-09 |
 | hold at FF, 8 ps uncertainty | +0.7 ps (`scan_in[7]` to a scan input); +7.4 at SS, +6.4 at TT | +0.7 ps (the same path as A0); +8.3 at SS, +6.4 at TT | full-10, a1-09 |
 | port budgets: AXI 400 ps, stream 450 ps, APB 5 ns, from the mean clock arrival | pass; port skew 26.8 ps of 50 at SS | pass; port skew 26.8 ps | full-10, a1-09 |
-| modes `func` and `shift` at 100 MHz, full scan, clock gating | both modes timed; 8 chains flush through the final netlist | both modes timed | full-10, a1-09 |
+| modes `func` and `shift` at 100 MHz, full scan, clock gating | both modes timed; 8 chains flush through the final netlist | both modes timed; 8 chains flush, with the 4 used spare flip-flops | full-10, a1-09 |
 | outline about 3:2, 48% starting utilization, die at most 30,301 um2 | core 208.2 x 138.2 um (1.51:1), 47.6% at floorplan, die 30,300 um2 | same outline, pins and placement | full-10 |
-| clock insertion at most 350 ps, every corner | 333.7 ps at SS, 262.4 at TT, 226.0 at FF, both modes (own check, sign-off parasitics) | not reported (own check not finished at this commit) | full-10, a1-09 |
-| clock skew at most 80 ps | 69.8 ps at SS, 49.7 at TT, 41.6 at FF, both modes (own check) | not reported (own check not finished at this commit) | full-10, a1-09 |
+| clock insertion at most 350 ps, every corner | 333.7 ps at SS, 262.4 at TT, 226.0 at FF, both modes (own check, sign-off parasitics) | 333.7, 262.4, 226.0 ps | full-10, a1-09 |
+| clock skew at most 80 ps | 69.8 ps at SS, 49.7 at TT, 41.6 at FF, both modes (own check) | 69.8, 49.6, 41.6 ps | full-10, a1-09 |
 | clock pin slew at TT at most 60 ps (sign-off limit) | 38.5 ps | 38.5 ps | full-10, a1-09 |
 | signals on M1 to M7, M8 and M9 for power | routing passes with signals on M2 to M7; DRC 0 markers beyond the stock rules; LVS passes | routing (0 router markers), DRC and LVS pass | full-10, a1-09 |
 | slew and capacitance limits | pass, worst slew 317.2 ps of 320 at SS | **1 pin over: 323.1 ps** at a staging row-gate enable | full-10, a1-09 |
 | static IR drop within 2% per rail | 1.11% on VDD, 1.21% on VSS, at the 40 um bump sites | 1.08% and 1.18% | full-10, a1-09 |
-| SLVT at most 25% of cells | 9.74% (4,823 of 49,532 cells) | not reported (own check not finished at this commit) | full-10, a1-09 |
-| spare cells within 2% of cell area in every region | 0.43 to 1.15% in each of 6 regions | 32 used by the plan (6 for change 1, 26 for change 2); spares record not written | full-10, a1-09 |
+| SLVT at most 25% of cells | 9.74% (4,823 of 49,532 cells) | 9.74% | full-10, a1-09 |
+| spare cells within 2% of cell area in every region | 0.43 to 1.15% in each of 6 regions | spares record (`runs/a1-09/spares_record.txt`): 32 used (6 for change 1, 26 for change 2), the rest left | full-10, a1-09 |
 | `bench_out_beats_per_kcycle` at least 990 | 997 | 997; 997 at 108 cycles of read latency, 960 at 120 | full-10, a1-09 |
 | `bench_tile_to_out_cycles` at most 13 | 8, over every tile that completes without contention | 8 | full-10, a1-09 |
 | about 50,000 cells (estimate) | 41,250 at synthesis, so the planned size is corrected to about 41,000; 49,532 routed | 0 cells added, removed, moved or resized | full-10, a1-09 |
 | coverage 90% of lines and branches | 98.2% and 98.0% | 98.2% and 98.0% | full-10, a1-09 |
 | mutants: 26 of 30, and 14 of 20 in control | 30 of 30, and 19 of 20 | 30 of 30, and 19 of 20 (the same survivor as in A0) | full-10, a1-09 |
 | equivalence of the final netlist with its synthesis and with the RTL | both pass | both pass, against the patched RTL | full-10, a1-09 |
-| A1 base layers equal to A0's | | M1 and the cells as in A0 (`flow/scripts/a1_compare.py`); the sign-off command's frozen check counts 62 new VIA12s as M1 changes and stays open (`tool:` row) | a1-09 |
+| A1 base layers equal to A0's | | equal: M1 and every layer below it, shape for shape (own check `tests/base_layers.py`); the sign-off command's frozen check counts 62 new VIA12s as M1 changes and stays open (`tool:` row) | a1-09 |
 | power in the workload window | 126.2 mW (SRAMs by typical-only models, so an estimate) | 111.8 mW on A1's workload run | full-10, a1-09 |
 
 ## Status
