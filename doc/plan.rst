@@ -451,9 +451,11 @@ synthesis shares with the credit count's own update: the count changed too, the 
 equivalence failed on 31 registers. It also put the first flag, the decision's latest input, in series with the new
 gates on spares 10 to 25 um away, for -158.5 ps.
 
-As built, ``flow/scripts/a1_plan.py`` takes the first form. Two NOR2 and a NAND2 form ``|D[5:2]`` from the D pins of the
-count registers, whose true polarity is the next count, and feed a spare flip-flop on an ungated ``clk`` leaf, as are
-the count registers (the planner checks both). Its QN is ``credit_count[5:2] == 0``. Synthesis folds ``group_free``
+As built, ``flow/scripts/a1_plan.py`` takes the first form. A NOR2, an AOI22 with its inputs paired and a NAND2 form
+``|D[5:2]`` from the D pins of the count registers, whose true polarity is the next count, and feed a spare flip-flop on
+an ungated ``clk`` leaf, as are the count registers (the planner checks both). The three gates and the flip-flop come
+from one spare cluster, the one nearest the count's D drivers, since the next count arrives late: spread over three
+clusters, with two hops of about 30 um, they left this D 25.8 ps short at SS (run a1-09). Its QN is ``credit_count[5:2] == 0``. Synthesis folds ``group_free``
 into the gates that read the first flag (an AO211 or OA211 of the flag and the group registers' terms), so an AO22 ORs
 the QN into each such group input of the other polarity, or ANDs its inverse into an input of the same polarity. The
 first flag keeps its A0 path. The second form, on ``ar_space``, is the fallback, and also the reference of the
@@ -504,9 +506,16 @@ open, so it holds 0 from the third reset cycle on). The sticky bit is a third sp
 the second cycle after the gap. It is read through the existing status path: in the decode state ``register_value[2]``
 goes to ``acknowledge_data[2]``, whose A0 D logic gives 0 in that state, so one AO22 adds the bit. ``INT_ENABLE`` and the
 interrupt logic do not change. The flag, its clear and its read sit at the bridge, so only the registered term crosses
-the block. Where a net that a change reads or makes runs further than 40 um from its driver, two or four spare
-inverters share the way, chosen so that the longest hop is the shortest (a1-01 drew the clear, the written data bit
-and the flag across the block on x1 spares, and missed the slew limit by up to 182 ps on 15 pins).
+the block. Where no pin of a net that a change reads or makes lies within 40 um of the gate that reads it, two or four
+spare inverters share the way (a1-01 drew the clear, the written data bit and the flag across the block on x1 spares,
+and missed the slew limit by up to 182 ps on 15 pins). Of the chains whose every hop is at most 55 um (beside the SRAM
+banks the clusters stand up to 51 um apart), the one with the shortest total wire is taken. Chosen by the longest hop
+alone, the flag's chain went 190 um round the west side over the staging, and its wire coupled 3.5 fF onto a row-gate
+enable, 3.1 ps over the slew limit (a1-09); now it runs down the east side. The window reads ``dp_idle`` from the copy
+that A0 already carries from the sequencer to ``run_start``'s D logic, behind an inverter and a buffer, through one
+spare inverter, where a1-09 had a chain of four beside that wire. ``beats_passed[3]`` has an x1 driver and feeds the
+staging's row-gate enables with 65 ps to spare, so the gate that reads it is the free spare nearest that register
+(a1-09's 36 um of new wire there cost 74 ps).
 
 An earlier definition (the next tile not yet complete) set the bit on every start and missed gaps of up to 16 cycles,
 because a tile can be complete while its first strip is still being read (second review, case 3).

@@ -113,6 +113,24 @@ class Logic:
                         stack.append(out)
         return found
 
+    def polar_copies(self, net):
+        """(copy, inverted) for the net and the nets that buffers and inverters drive from it; inverted is True
+        where the copy carries the complement."""
+        found, stack, seen = [(net, False)], [(net, False)], {net.getId()}
+        while stack:
+            current, inverted = stack.pop()
+            for iterm in self.loads(current):
+                master = iterm.getInst().getMaster().getName()
+                if not master.startswith(("BUF", "HB", "INV")):
+                    continue
+                out = next(pin.getNet() for pin in iterm.getInst().getITerms() if pin.isOutputSignal())
+                if out is not None and out.getId() not in seen:
+                    seen.add(out.getId())
+                    entry = (out, inverted != master.startswith("INV"))
+                    found.append(entry)
+                    stack.append(entry)
+        return found
+
     def fanout(self, nets, depth):
         """Nets driven by combinational cells within a depth of the given nets."""
         found, frontier = {}, list(nets)

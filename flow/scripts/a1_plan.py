@@ -75,6 +75,10 @@ def clock_root(net):
     return None
 
 
+def on_clk(flop):
+    return clock_root(flop.findITerm("CLK").getNet()) == "clk"
+
+
 def computes(net, leaves, expected):
     """True when the net depends on the leaves only and its function over them is the expected one."""
     support = logic.support(net, limit=len(leaves))
@@ -106,6 +110,7 @@ def nearest(nets, point):
 class Spares:
     def __init__(self):
         self.free = {}
+        self.cluster = {}
         name = re.compile(r"^spare_(\d+)_(nand2|nor2|inv|ao22|aoi22|flop)(?:_\d+)?$")
         for inst in block.getInsts():
             match = name.match(inst.getName())
@@ -119,38 +124,78 @@ class Spares:
             open_output = match.group(2) == "flop" or all(iterm.getNet() is None for iterm in outputs)
             if tied and open_output:
                 self.free.setdefault(match.group(2), []).append(inst)
+                self.cluster[inst.getName()] = int(match.group(1))
 
     def path(self, kind, start, end, count):
-        """count free spares of a kind that lead from start to end with the shortest longest hop, and that hop."""
+        """count free spares of a kind that lead from start to end. Each spare is an x1 driver whose delay grows
+        with its wire and whose slew with its longest hop: the chain with the shortest total wire among those
+        whose every hop is at most RELAY_HOP_UM, or else the one with the shortest longest hop. Gives the chain,
+        its longest hop and its total length. (By longest hop alone, a1-09 took the underrun flag 190 um round
+        the west side over the staging, for 107 um between its ends, and its wire put 3.5 fF of coupling onto
+        a row-gate enable, 3.1 ps over the slew limit.)"""
         nodes = list(self.free.get(kind, []))
         if len(nodes) < count:
-            return None, math.inf
+            return None, math.inf, math.inf
         points = [centre(inst) for inst in nodes]
-        # best[i] = (longest hop so far, chain) ending at node i after the current number of steps
-        best = [(math.dist(start, point), [index]) for index, point in enumerate(points)]
-        for _ in range(count - 1):
-            following = []
-            for index, point in enumerate(points):
-                options = [(max(hop, math.dist(points[chain[-1]], point)), chain + [index])
-                           for hop, chain in best if index not in chain]
-                following.append(min(options, key=lambda option: option[0]) if options else (math.inf, []))
-            best = following
-        hop, chain = min(((max(hop, math.dist(points[chain[-1]], end)), chain) for hop, chain in best if chain),
-                         key=lambda option: option[0])
-        return [nodes[index] for index in chain], hop
 
-    def take(self, kind, point, accept=lambda inst: True):
-        candidates = [inst for inst in self.free.get(kind, []) if accept(inst)]
+        def search(cost, bound):
+            # best[i] = (cost so far, longest hop so far, length so far, chain) ending at node i
+            def step(state, point, index):
+                value, hop, length, chain = state
+                last = points[chain[-1]] if chain else start
+                distance = math.dist(last, point)
+                if distance > bound:
+                    return None
+                longest, total = max(hop, distance), length + distance
+                return (cost(longest, total), longest, total, chain + ([index] if index is not None else []))
+            best = [step((0, 0, 0, []), point, index) for index, point in enumerate(points)]
+            for _ in range(count - 1):
+                following = []
+                for index, point in enumerate(points):
+                    options = [option for option in (step(state, point, index) for state in best
+                                                     if state is not None and index not in state[3]) if option]
+                    following.append(min(options) if options else None)
+                best = following
+            ends = [option for option in (step(state, end, None) for state in best if state is not None) if option]
+            return min(ends) if ends else None
+
+        found = search(lambda longest, total: total, RELAY_HOP_UM * dbu)
+        if found is None:
+            found = search(lambda longest, total: longest, math.inf)
+        if found is None:
+            return None, math.inf, math.inf
+        _, longest, total, chain = found
+        return [nodes[index] for index in chain], longest, total
+
+    def take(self, kind, point, accept=lambda inst: True, cluster=None):
+        candidates = [inst for inst in self.free.get(kind, []) if accept(inst)
+                      and (cluster is None or self.cluster[inst.getName()] == cluster)]
         if not candidates:
-            fail(f"no free spare {kind} left")
+            fail(f"no free spare {kind} left" + (f" in cluster {cluster}" if cluster is not None else ""))
         inst = min(candidates, key=lambda inst: math.dist(centre(inst), point))
         self.free[kind].remove(inst)
         return inst
+
+    def nearest_cluster(self, kinds, point, accept=lambda inst: True):
+        """The cluster nearest a point that still has a free spare of each kind, so that a small cone is built
+        inside one cluster and its inner wires stay a few microns long."""
+        cells = {}
+        for kind in kinds:
+            for inst in self.free.get(kind, []):
+                if kind != "flop" or accept(inst):
+                    cells.setdefault(self.cluster[inst.getName()], {}).setdefault(kind, inst)
+        distances = [(min(math.dist(centre(inst), point) for inst in found.values()), number)
+                     for number, found in cells.items() if len(found) == len(kinds)]
+        if not distances:
+            fail(f"no spare cluster has a free {', '.join(kinds)}")
+        return min(distances)[1]
 
 
 spares = Spares()
 # Longest wire that a spare gate or an existing driver is given to drive on its own, about twice the spare pitch
 RELAY_UM = 40
+# Longest hop of a relay chain: beside the SRAM banks the clusters stand up to 51 um apart
+RELAY_HOP_UM = 55
 plan = []
 records = []
 inputs_by_kind = {"nand2": ("A", "B"), "nor2": ("A", "B"), "inv": ("A",), "ao22": ("A1", "A2", "B1", "B2"),
@@ -197,16 +242,11 @@ class Change:
         self.lines.append(f"  near               {', '.join(inst.getName() for inst in insts[:4])}"
                           f"{' and others' if len(insts) > 4 else ''} ({self.point[0] / dbu:.1f}, {self.point[1] / dbu:.1f} um)")
 
-    def gate(self, kind, output, *inputs, toward_inputs=False):
-        """A spare gate near the change's point, or halfway from there to its inputs' drivers. An input given as
-        None stays on the cluster's tie-low net."""
-        point = self.point
-        if toward_inputs:
-            drivers = [centre(logic.driver(net).getInst()) for net in inputs if net is not None and logic.driver(net)]
-            if drivers:
-                middle = (sum(x for x, _ in drivers) / len(drivers), sum(y for _, y in drivers) / len(drivers))
-                point = ((point[0] + middle[0]) / 2, (point[1] + middle[1]) / 2)
-        inst = spares.take(kind, point)
+    def gate(self, kind, output, *inputs, beside=None, cluster=None):
+        """A spare gate near the change's point, or near the instance beside (the driver of a net whose load
+        must stay small), or inside a given cluster. An input given as None stays on the cluster's tie-low net."""
+        point = centre(beside) if beside is not None else self.point
+        inst = spares.take(kind, point, cluster=cluster)
         pins = inputs_by_kind[kind]
         if len(inputs) != len(pins):
             fail(f"{kind} takes {len(pins)} inputs")
@@ -217,25 +257,23 @@ class Change:
         return net_named(output)
 
     def reach(self, net, title):
-        """A net carried to the change's point. Where its driver stands further than RELAY_UM away, free spare
+        """A net carried to the change's point. Where every pin of it stands further than RELAY_UM away, free spare
         inverters, two or four, share the way, so that no x1 spare and no existing driver takes the whole wire.
-        The inverters are the ones whose longest hop is the shortest."""
+        Two are taken where they keep every hop within RELAY_HOP_UM, else four (Spares.path)."""
         source = logic.driver(net)
         if source is None:
             return net
         start = centre(source.getInst())
-        distance = math.dist(start, self.point) / dbu
-        if distance <= RELAY_UM:
+        # the net's wire already reaches its farthest pins, so the new load is measured from the nearest one
+        if min(math.dist(centre(iterm.getInst()), self.point) for iterm in net.getITerms()) / dbu <= RELAY_UM:
             return net
-        chain, longest = None, math.inf
-        for count in (2, 4):
-            found, hop = spares.path("inv", start, self.point, count)
-            if found is not None and hop < longest:
-                chain, longest = found, hop
-            if longest <= RELAY_UM * dbu:
-                break
-        if chain is None:
+        distance = math.dist(start, self.point) / dbu
+        options = [spares.path("inv", start, self.point, count) for count in (2, 4)]
+        options = [option for option in options if option[0] is not None]
+        if not options:
             fail(f"no free spare inverters to carry {title}")
+        within = [option for option in options if option[1] <= RELAY_HOP_UM * dbu]
+        chain, longest, total = within[0] if within else min(options, key=lambda option: option[1])
         for step, inst in enumerate(chain):
             spares.free["inv"].remove(inst)
             output = f"{title}_relay_{step}"
@@ -244,12 +282,12 @@ class Change:
             self.cell(inst, output)
             net = net_named(output)
         self.lines.append(f"  relay              {title}: {len(chain)} inverters over {distance:.0f} um, "
-                          f"longest hop {longest / dbu:.0f} um")
+                          f"{total / dbu:.0f} um of hops, longest {longest / dbu:.0f} um")
         return net
 
-    def flop(self):
+    def flop(self, cluster=None):
         """A spare scan flip-flop on an ungated clk leaf. QN keeps its scan chain net, which the change reads."""
-        inst = spares.take("flop", self.point, accept=lambda inst: clock_root(inst.findITerm("CLK").getNet()) == "clk")
+        inst = spares.take("flop", self.point, accept=on_clk, cluster=cluster)
         self.cell(inst, inst.findITerm("QN").getNet().getName())
         self.lines.append(f"  clock              {inst.getName()} on {inst.findITerm('CLK').getNet().getName()}, "
                           "buffers only from clk; SE and SI stay on the chain")
@@ -496,14 +534,23 @@ count_d = [inst.findITerm("D").getNet() for inst in count_registers]
 
 
 def upper_register():
-    """The spare flip-flop of credit_upper with its D logic; gives its QN, credit_count[5:2] == 0."""
-    none_54 = change.gate("nor2", "a1_credit_next_none_54", count_d[5], count_d[4], toward_inputs=True)
-    none_32 = change.gate("nor2", "a1_credit_next_none_32", count_d[3], count_d[2], toward_inputs=True)
-    upper_d = change.gate("nand2", "a1_credit_next_upper", none_54, none_32, toward_inputs=True)
+    """The spare flip-flop of credit_upper with its D logic; gives its QN, credit_count[5:2] == 0. The D logic,
+    NAND2(NOR2(d5, d4), AOI22(d3, d3, d2, d2)), and the flip-flop are taken from one cluster, the one nearest
+    the count's D drivers: the count's next value arrives late, and in a1-09 two hops of about 30 um between
+    clusters left this D 25.8 ps short at SS."""
+    drivers = [centre(logic.driver(net).getInst()) for net in count_d[2:]]
+    point = (sum(x for x, _ in drivers) / len(drivers), sum(y for _, y in drivers) / len(drivers))
+    cluster = spares.nearest_cluster(("nor2", "aoi22", "nand2", "flop"), point, accept=on_clk)
+    change.lines.append(f"  cluster            {cluster}, nearest the D drivers of credit_count[5:2] "
+                        f"({point[0] / dbu:.1f}, {point[1] / dbu:.1f} um)")
+    none_54 = change.gate("nor2", "a1_credit_next_none_54", count_d[5], count_d[4], cluster=cluster)
+    none_32 = change.gate("aoi22", "a1_credit_next_none_32", count_d[3], count_d[3], count_d[2], count_d[2],
+                          cluster=cluster)
+    upper_d = change.gate("nand2", "a1_credit_next_upper", none_54, none_32, cluster=cluster)
     change.check("credit_upper D", upper_d, count_d[2:],
                  lambda values, ones: values[count_d[5].getName()] | values[count_d[4].getName()]
                  | values[count_d[3].getName()] | values[count_d[2].getName()])
-    flop = change.flop()
+    flop = change.flop(cluster=cluster)
     change.connect(flop, "D", upper_d)
     return flop.findITerm("QN").getNet()
 
@@ -569,17 +616,27 @@ xpose = "u_datapath.u_xpose"
 # startup_window <= dp_idle || (startup_window && !second_strip0_out), where
 # second_strip0_out = beats_passed[3] && !drain_strip[3] && !second_due_q && !run_start. The register of
 # second_due_q keeps the name of the port that it drives, second_due.
-change.near([register(f"{xpose}.{name}") for name in ("beats_passed[3]", "drain_strip[3]", "second_due", "run_start")]
-            + [register("dp_idle")])
+# The window's cells sit near the four transpose registers; dp_idle comes from the sequencer by a relay.
+# beats_passed[3] drives the staging's row-gate enables with 65 ps to spare at SS, and its QN is an x1
+# output, so the gate that reads it is the free spare nearest that register (a1-09 drew 36 um onto it and
+# missed setup on those enables by 8.9 ps).
+change.near([register(f"{xpose}.{name}") for name in ("beats_passed[3]", "drain_strip[3]", "second_due", "run_start")])
 beats_passed_n = nearest(logic.copies(inverted(f"{xpose}.beats_passed[3]")), change.point)
 drain_strip_n = nearest(logic.copies(inverted(f"{xpose}.drain_strip[3]")), change.point)
 second_due_n = nearest(logic.copies(inverted(f"{xpose}.second_due")), change.point)
 run_start_n = nearest(logic.copies(inverted(f"{xpose}.run_start")), change.point)
-idle_n = change.reach(nearest(logic.copies(inverted("dp_idle")), change.point), "a1_window_idle")
+# dp_idle's own wire already runs from the sequencer to run_start's D logic here, through an inverter and a
+# buffer, so the window reads that copy (a1-09 drew a relay of four spare inverters beside it), inverted by a spare
+copies = dict((net.getName(), complement) for net, complement in logic.polar_copies(inverted("dp_idle")))
+idle_copy = nearest([net_named(name) for name in copies], change.point)
+idle_far = change.reach(change.found("dp_idle" if copies[idle_copy.getName()] else "!dp_idle", idle_copy),
+                        "a1_window_idle")
+idle_n = change.gate("inv", "a1_window_idle_n", idle_far) if copies[idle_copy.getName()] else idle_far
 window = change.flop()
 window_n = window.findITerm("QN").getNet()
 strip_early = change.gate("nand2", "a1_window_strip_early", drain_strip_n, second_due_n)
-strip_out = change.gate("nor2", "a1_window_strip_out", strip_early, beats_passed_n)
+strip_out = change.gate("nor2", "a1_window_strip_out", strip_early, beats_passed_n,
+                        beside=logic.driver(beats_passed_n).getInst())
 second_out = change.gate("ao22", "a1_window_second_out", strip_out, run_start_n, strip_out, run_start_n)
 window_next = change.gate("aoi22", "a1_window_next", idle_n, window_n, idle_n, second_out)
 change.connect(window, "D", window_next)
