@@ -31,7 +31,7 @@ pge_a1,hold_slack_ns,0.000655
 pge_a1,max_delays_ns,1
 pge_a1,period_ns,1
 pge_a1,power_mw,111.811
-pge_a1,setup_slack_ns,-0.025845
+pge_a1,setup_slack_ns,0.009174
 pge_a1,synth_cells,41252
 pge_a1,timed_endpoints,45136
-pge_a1,wire_length_um,636291
+pge_a1,wire_length_um,635821
