@@ -370,8 +370,10 @@ on ``issue`` fail the proof, as they should. No bench, gate-level, four-state, s
    * - C6
      - Timing: the spare's D is two gates and a route after the count registers' D, the loop's latest point.
      - medium
-     - The count registers' D pins had about 305 ps to spare at SS in full-07.
-     - A1 sign-off timing at SS and FF (runs a1-06 and a1-07: setup +12.0 ps at SS, hold +5.1 ps at FF)
+     - The count registers' D pins had about 305 ps to spare at SS in full-07 and 242 ps in full-10. The D logic and the
+       flip-flop come from one spare cluster, the one nearest the count's D drivers.
+     - A1 sign-off timing at SS and FF (run a1-10 on the current A0: the spare flip-flop's D +94.9 ps at SS, the
+       block +9.2 ps at SS and +0.7 ps at FF; a1-07 on release 1.0's A0: +12.0 ps at SS, +5.1 ps at FF)
    * - C7
      - The D logic is right only if the count registers' D pins carry the count in true polarity.
      - medium

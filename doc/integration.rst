@@ -135,7 +135,7 @@ A1 is a metal-only respin with the same outline, pins and placement. Software se
 waits for four free read IDs, which the memory system does not see except as a later ARVALID. Because of that rule A1
 keeps the full rate only up to a read latency of about 110 cycles, against about 120 for A0. The interface document
 gives both rules. A1's views (``build/pge-a1/views``, built by ``make a1``) replace A0's at the top. Its mean clock
-arrival at the registers is 273.2 ps at SS, against A0's 272.8 ps, and it meets setup (+12.0 ps at SS) and hold (+5.1
-ps at FF) inside the block (run a1-07). Its M1 and every layer below it equal A0's shape for shape, so A1 can be made on
+arrival at the registers is 272.6 ps at SS, as A0's, and it meets setup (+9.2 ps at SS) and hold (+0.7 ps at FF)
+inside the block (run a1-10). Its M1 and every layer below it equal A0's shape for shape, so A1 can be made on
 A0's masks up to M1, with new ones from V1 up. A1 is not signed off: the sign-off command's frozen check
 counts each new VIA12 as a change of M1, and that item stays open.

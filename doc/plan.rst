@@ -554,9 +554,9 @@ differ from A0's, counting a landing that is gone against the net that now reach
 those nets' wires and routes them again on landing copies as above. In the same pass, every pin on a net that an
 earlier pass changed keeps only a piece at its present via, so that a net moved once cannot wander again. Two pins of
 one cell on one net are left whole, for the reason given above. The passes stop when no landing differs, after four
-at most. In run a1-07 the second pass left none, and A1's M1 equals A0's shape for shape.
-The comparison also sorts the new landings by the pin under them: in a1-07, 28 of the 109 are on the outputs of the
-used spare gates, which no A0 wire reaches, and 81 lie inside pins that A0 reached elsewhere.
+at most. In run a1-10 the first pass left none, and A1's M1 equals A0's shape for shape.
+The comparison also sorts the new landings by the pin under them: in a1-10, 25 of the 111 are on the outputs of the
+used spare gates, which no A0 wire reaches, and 86 lie inside pins that A0 reached elsewhere.
 
 Gate estimate
 ~~~~~~~~~~~~~

@@ -290,8 +290,20 @@ Runs
      - 0 (router)
      - 8,135
 
+   * - a1-10
+     - 6ed267b
+     - A1 rebuilt on full-10's A0 with change 1's count test in one spare cluster, ``beats_passed[3]`` tapped beside
+       its register, ``dp_idle`` read from A0's copy and relays by total wire: M1 and cells equal to A0's, one routing
+       pass; SIGNOFF OPEN on the frozen M1 count alone (``tool:`` row)
+     - +9.2
+     - 0
+     - +0.7
+     - 0
+     - 0 (router)
+     - 8,135
+
 A dash means the figure does not apply to the run. Each run that decided something has its record beside this table.
 
 ``signoff.csv`` holds the figures of the last sign-off run of each configuration made with ``RECORD=--record`` (``pge``
-from full-07, ``pge_a1`` from a1-07); it is written by the sign-off command (``signoff run --record``), and later runs
+from full-10, ``pge_a1`` from a1-10); it is written by the sign-off command (``signoff run --record``), and later runs
 are held within 2% of it.

@@ -200,10 +200,33 @@ On the same database and the command's parasitics, in the same ``make signoff``:
 The views (GDS, LEF, a Liberty model for each corner written in a session of its own, netlist, SPEF and both SDC files)
 were written to ``build/pge/views``.
 
+Release bars
+------------
+
+Afterwards, at 6ed267b (only A1's planner differs from 1c749f6), ``signoff run signoff/pge.toml --release -j 6`` ran in
+the same clone on the same database, from 02:32 to 03:06, beside A1's build and sign-off (record a1-10)::
+
+    SIGNOFF PASS pge: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    PASS  rebuilt     equals build/pge/pge.power.toml
+    PASS  record      19 of 19 items passed: every figure within its band of runs/signoff.csv
+    PASS  slack       setup/func/SS 0.0095 ns, hold/func/FF 0.000655 ns (as above)
+
+Hold at FF, traced
+------------------
+
+The worst hold path, ``scan_in[7]`` to ``u_apb.apb_prdata[11]_reg/SI``, reads +0.7 ps in the sign-off command and
++7.8 ps in the flow's final report (``build/pge/reports/6_final_hold.rpt``; the flow's worst, +5.3 ps, is another
+path). The port's budget counts from the mean ``pclk`` arrival at the registers (``at_mean_arrival``), which takes the
+register whose arrival lies nearest the mean, and the two extractions pick different ones: ``spare_19_flop_0/CLK`` at
+51.4 ps in the sign-off command's FF run, ``u_apb.request_address[2]_reg/CLK`` at 57.1 ps in the flow. The
+reference is 5.7 ps earlier in the sign-off run and the data reaches the SI pin 5.2 ps earlier (69.0 against 74.2 ps);
+the capture clock at ``apb_prdata[11]_reg`` is 1.9 ps later there (54.9 against 53.0 ps) and the library hold time
+0.1 ps larger, which makes up the 7.1 ps.
+
 Not done
 --------
 
-``signoff run signoff/pge.toml --release`` was not run on this database. A1, rebuilt on it in the same ``make signoff``,
-misses setup and one slew limit (record a1-09), so ``make signoff`` as a whole exited with an error. Hold at FF
-(+0.7 ps, from the ``scan_in[7]`` port) and the worst signal slew (317.2 of 320 ps) pass with little margin; the
-flow's own report on the final database read +5.3 ps of hold, and the difference was not traced.
+A1 as rebuilt in this ``make signoff`` missed setup and one slew limit (record a1-09), so ``make signoff`` as a whole
+exited with an error; A1 was rebuilt on this database with a new plan in a1-10. Hold at FF (+0.7 ps) and the worst
+signal slew (317.2 of 320 ps) pass with little margin.

@@ -29,12 +29,18 @@ DRC miss. Two flow changes made this layout close where release 1.0's flow left 
 - After each post-route repair round, the nets named in the router's leftover markers are routed again in a session
   of their own (`flow/eco_markers.tcl`, 1c749f6). The first round left 459 markers, and one such pass left 0.
 
-**A1 rebuilt on it is not signed off** (run a1-09, in the same `make signoff`). The A1 flow made both changes on 32
-spare cells with no cell added, moved or resized, and A1's M1 and cells equal A0's (own check `tests/base_layers.py`:
-11 layers compared, none differs). Setup misses by 25.8 ps at SS on
-change 1's new credit path through x1 spares (20 endpoints, TNS -98.1 ps), and change 2's tap on `beats_passed[3]`
-slows the staging's row-gate enables, one of which is 3.1 ps over the slew limit. The frozen check still counts the
-new VIA12s as M1 changes (62), as it did on release 1.0's A1.
+`signoff run signoff/pge.toml --release` on the same database passes as well (30 checks, at 6ed267b, whose A0 flow is
+1c749f6's; record `runs/full-10.rst`).
+
+**A1 rebuilt on it passes every check of the sign-off command but the frozen M1 count** (run a1-10, `make a1
+a1-signoff RECORD=--record THREADS=8` at 6ed267b): SIGNOFF OPEN on that one pending item, setup +9.2 ps at SS on A0's
+own worst path, hold +0.7 ps at FF, no slew miss. Both changes are on 29 spare cells with no cell added, moved or
+resized, and A1's M1 and cells equal A0's (own check `tests/base_layers.py`: 11 layers compared, none differs). The
+planner (`flow/scripts/a1_plan.py`) builds change 1's count test and its flip-flop inside one spare cluster beside the
+count's D drivers, taps `beats_passed[3]` at the spare nearest that register, reads `dp_idle` from A0's own copy near
+the window, and takes relay chains by their total wire; a1-09, before these changes, missed setup by 25.8 ps and one
+slew limit by 3.1 ps. The frozen check counts each new VIA12 as an M1 change (55), which a metal-only change of this
+A0 cannot avoid (see Open).
 
 ## Release 1.0 (RTL before a660606)
 
@@ -66,7 +72,7 @@ and the base-layer check stands in for it. The A0 database and release 1.0 are u
 ## Targets and results
 
 Figures name the run that made them; records are in `runs/`. A0 is run full-10 (1c749f6), the layout of the current
-RTL; A1 is run a1-09, built on it in the same `make signoff`, which misses setup (see above). Release
+RTL; A1 is run a1-10 (6ed267b), built on full-10's database. Release
 1.0's figures, of the RTL before a660606, are in `runs/full-07.rst` and `runs/a1-07.rst`.
 
 RTL freeze: commit a583c22, with later changes to the staging's column select (ae687ed, then 32769a7: one registered
@@ -75,27 +81,27 @@ select) and to the read-back of the due tile (a660606). The outline is frozen in
 
 | target (specification) | A0: measured | A1: measured | run |
 |---|---|---|---|
-| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | setup +9.5 ps at SS, +163.8 at TT, +233.8 at FF; `shift` +493.2 at SS | **-25.8 ps at SS** (20 endpoints, TNS -98.1 ps, change 1's credit path); +155.8 at TT, +226.9 at FF; `shift` +493.2 | full-10, a1-09 |
-| hold at FF, 8 ps uncertainty | +0.7 ps (`scan_in[7]` to a scan input); +7.4 at SS, +6.4 at TT | +0.7 ps (the same path as A0); +8.3 at SS, +6.4 at TT | full-10, a1-09 |
-| port budgets: AXI 400 ps, stream 450 ps, APB 5 ns, from the mean clock arrival | pass; port skew 26.8 ps of 50 at SS | pass; port skew 26.8 ps | full-10, a1-09 |
-| modes `func` and `shift` at 100 MHz, full scan, clock gating | both modes timed; 8 chains flush through the final netlist | both modes timed; 8 chains flush, with the 4 used spare flip-flops | full-10, a1-09 |
+| core clock 1.0 GHz at SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | setup +9.5 ps at SS, +163.8 at TT, +233.8 at FF; `shift` +493.2 at SS | +9.2 ps at SS (A0's worst path; change 1's credit register +94.9), +160.8 at TT, +230.7 at FF; `shift` +492.4 | full-10, a1-10 |
+| hold at FF, 8 ps uncertainty | +0.7 ps (`scan_in[7]` to a scan input); +7.4 at SS, +6.4 at TT | +0.7 ps (the same path as A0); +7.4 at SS, +6.4 at TT | full-10, a1-10 |
+| port budgets: AXI 400 ps, stream 450 ps, APB 5 ns, from the mean clock arrival | pass; port skew 26.8 ps of 50 at SS | pass; port skew 26.8 ps | full-10, a1-10 |
+| modes `func` and `shift` at 100 MHz, full scan, clock gating | both modes timed; 8 chains flush through the final netlist | both modes timed; 8 chains flush, with the 4 used spare flip-flops | full-10, a1-10 |
 | outline about 3:2, 48% starting utilization, die at most 30,301 um2 | core 208.2 x 138.2 um (1.51:1), 47.6% at floorplan, die 30,300 um2 | same outline, pins and placement | full-10 |
-| clock insertion at most 350 ps, every corner | 333.7 ps at SS, 262.4 at TT, 226.0 at FF, both modes (own check, sign-off parasitics) | 333.7, 262.4, 226.0 ps | full-10, a1-09 |
-| clock skew at most 80 ps | 69.8 ps at SS, 49.7 at TT, 41.6 at FF, both modes (own check) | 69.8, 49.6, 41.6 ps | full-10, a1-09 |
-| clock pin slew at TT at most 60 ps (sign-off limit) | 38.5 ps | 38.5 ps | full-10, a1-09 |
-| signals on M1 to M7, M8 and M9 for power | routing passes with signals on M2 to M7; DRC 0 markers beyond the stock rules; LVS passes | routing (0 router markers), DRC and LVS pass | full-10, a1-09 |
-| slew and capacitance limits | pass, worst slew 317.2 ps of 320 at SS | **1 pin over: 323.1 ps** at a staging row-gate enable | full-10, a1-09 |
-| static IR drop within 2% per rail | 1.11% on VDD, 1.21% on VSS, at the 40 um bump sites | 1.08% and 1.18% | full-10, a1-09 |
-| SLVT at most 25% of cells | 9.74% (4,823 of 49,532 cells) | 9.74% | full-10, a1-09 |
-| spare cells within 2% of cell area in every region | 0.43 to 1.15% in each of 6 regions | spares record (`runs/a1-09/spares_record.txt`): 32 used (6 for change 1, 26 for change 2), the rest left | full-10, a1-09 |
-| `bench_out_beats_per_kcycle` at least 990 | 997 | 997; 997 at 108 cycles of read latency, 960 at 120 | full-10, a1-09 |
-| `bench_tile_to_out_cycles` at most 13 | 8, over every tile that completes without contention | 8 | full-10, a1-09 |
-| about 50,000 cells (estimate) | 41,250 at synthesis, so the planned size is corrected to about 41,000; 49,532 routed | 0 cells added, removed, moved or resized | full-10, a1-09 |
-| coverage 90% of lines and branches | 98.2% and 98.0% | 98.2% and 98.0% | full-10, a1-09 |
-| mutants: 26 of 30, and 14 of 20 in control | 30 of 30, and 19 of 20 | 30 of 30, and 19 of 20 (the same survivor as in A0) | full-10, a1-09 |
-| equivalence of the final netlist with its synthesis and with the RTL | both pass | both pass, against the patched RTL | full-10, a1-09 |
-| A1 base layers equal to A0's | | equal: M1 and every layer below it, shape for shape (own check `tests/base_layers.py`); the sign-off command's frozen check counts 62 new VIA12s as M1 changes and stays open (`tool:` row) | a1-09 |
-| power in the workload window | 126.2 mW (SRAMs by typical-only models, so an estimate) | 111.8 mW on A1's workload run | full-10, a1-09 |
+| clock insertion at most 350 ps, every corner | 333.7 ps at SS, 262.4 at TT, 226.0 at FF, both modes (own check, sign-off parasitics) | 333.7, 262.4, 226.0 ps | full-10, a1-10 |
+| clock skew at most 80 ps | 69.8 ps at SS, 49.7 at TT, 41.6 at FF, both modes (own check) | 69.8, 49.6, 41.6 ps | full-10, a1-10 |
+| clock pin slew at TT at most 60 ps (sign-off limit) | 38.5 ps | 38.5 ps | full-10, a1-10 |
+| signals on M1 to M7, M8 and M9 for power | routing passes with signals on M2 to M7; DRC 0 markers beyond the stock rules; LVS passes | routing (0 router markers), DRC and LVS pass | full-10, a1-10 |
+| slew and capacitance limits | pass, worst slew 317.2 ps of 320 at SS | pass, worst slew 317.2 ps (A0's pin) | full-10, a1-10 |
+| static IR drop within 2% per rail | 1.11% on VDD, 1.21% on VSS, at the 40 um bump sites | 1.08% and 1.18% | full-10, a1-10 |
+| SLVT at most 25% of cells | 9.74% (4,823 of 49,532 cells) | 9.74% | full-10, a1-10 |
+| spare cells within 2% of cell area in every region | 0.43 to 1.15% in each of 6 regions | spares record (`runs/a1-10/spares_record.txt`): 29 used (6 for change 1, 23 for change 2), the rest left | full-10, a1-10 |
+| `bench_out_beats_per_kcycle` at least 990 | 997 | 997; 997 at 108 cycles of read latency, 960 at 120 | full-10, a1-10 |
+| `bench_tile_to_out_cycles` at most 13 | 8, over every tile that completes without contention | 8 | full-10, a1-10 |
+| about 50,000 cells (estimate) | 41,250 at synthesis, so the planned size is corrected to about 41,000; 49,532 routed | 0 cells added, removed, moved or resized | full-10, a1-10 |
+| coverage 90% of lines and branches | 98.2% and 98.0% | 98.2% and 98.0% | full-10, a1-10 |
+| mutants: 26 of 30, and 14 of 20 in control | 30 of 30, and 19 of 20 | 30 of 30, and 19 of 20 (the same survivor as in A0) | full-10, a1-10 |
+| equivalence of the final netlist with its synthesis and with the RTL | both pass | both pass, against the patched RTL | full-10, a1-10 |
+| A1 base layers equal to A0's | | equal: M1 and every layer below it, shape for shape (own check `tests/base_layers.py`); the sign-off command's frozen check counts 55 new VIA12s as M1 changes and stays open (`tool:` row) | a1-10 |
+| power in the workload window | 126.2 mW (SRAMs by typical-only models, so an estimate) | 111.8 mW on A1's workload run | full-10, a1-10 |
 
 ## Status
 
@@ -104,7 +110,9 @@ RTL, the testbench with twelve runs, constraints for both modes, the flow from s
 stage, and `make signoff`, which builds A0 and A1, runs both sign-off configurations and every own check, and writes the
 views of both revisions. A0 of the current RTL passes the sign-off command and its own checks (full-10, at 1c749f6):
 the designed clock trunk, balanced on extraction, meets insertion and skew at every corner in both modes, and setup,
-hold and slew pass after one post-route repair round. A1 is rebuilt on this A0 with M1 and cells equal to A0's, but misses setup and one slew limit (a1-09). A seed soak, every bench run of each revision with 500 more
+hold and slew pass after one post-route repair round, and the release bars pass on the same database. A1, rebuilt on
+this A0 by `make a1 a1-signoff` (a1-10), has M1 and cells equal to A0's and passes every check but the frozen M1 count,
+a `tool:` row. A seed soak, every bench run of each revision with 500 more
 seeds (6,000 runs each, soak-01), found one miss: the tile-to-output figure counted a tile whose sink stalled after its
 last R beat. The interface document and the bench now exclude such a tile, and both soaks then pass. The flow's clock
 report and clock balance stage share one walk of the clock network (`flow/clock_walk.tcl`); the own check
@@ -115,18 +123,19 @@ Every post-route script in the tree is part of the current flow, so none is kept
 release 1.0 layout is rebuilt from eabc9e4.
 
 Open:
-- **A1 setup and slew** (a1-09): -25.8 ps at SS on change 1's credit path through x1 spares, and 323.1 ps of slew
-  (limit 320) on a staging row-gate enable that change 2's tap on `beats_passed[3]` loads. The A1 plan
-  (`flow/scripts/a1_plan.py`) needs a spare buffer on that tap and a faster credit path; neither was tried.
-- **A1 frozen M1** (`signoff/pending`): the frozen check counts every new VIA12 as a change of M1 (62 in a1-09, 63 in
-  a1-07). A metal-only change on this kit needs them, since every cell pin is on M1 and no A0 wire reaches a used
-  spare gate's output. Run again with the same sign-off command (1.6d) on the new A1, the check gives the same kind of
+- **A1 frozen M1** (`signoff/pending`), the one item between A1 and SIGNOFF PASS: the frozen check counts every new
+  VIA12 as a change of M1 (55 in a1-10, 62 in a1-09, 63 in a1-07). A metal-only change on this kit needs new VIA12s,
+  since every cell pin is on M1 and A0 leaves the spare gates' outputs without a landing (25 of a1-10's 111 new
+  landings are on them). Run again with the same sign-off command (1.6d) on a1-10, the check gives the same kind of
   count. The M1 mask itself is unchanged (`tests/base_layers.py`, `make a1-base-layers`), so the item is listed as a
-  fault of the check (`tool:`), with that own check standing in.
-- `--release` was not run on full-10's A0; it was run on release 1.0's (full-07).
+  fault of the check (`tool:`), with that own check standing in. A later A0 could land each spare output on a short M2
+  stub, which would leave only the moved landings of existing pins; that needs a new A0 layout and was not done.
 - Hold at FF (+0.7 ps, from the `scan_in[7]` port into the first flop of its chain) and the worst signal slew (317.2 of
-  320 ps, a staging clock gate's enable) pass with little margin. The flow's own report on the same database read
-  +5.3 ps of hold; the difference was not traced.
+  320 ps, a staging clock gate's enable) pass with little margin in A0 and A1. The flow's own report reads +7.8 ps on
+  the same hold path: the port's budget counts from the `pclk` register whose arrival lies nearest the mean, and
+  under each tool's parasitics that is a different register (`u_apb.request_address[2]_reg` at 57.1 ps in the flow,
+  `spare_19_flop_0` at 51.4 ps in the sign-off command's FF run), which brings the data 5.2 ps earlier in the sign-off run; a capture clock 1.9 ps later makes up the rest of the
+  7.1 ps (`runs/full-10.rst`).
 - The first repair round's detailed route leaves markers that only a second session clears (459, full-10); each such
   session costs about 30 minutes.
 - One mutant survives in control logic (`drain_done`, `runs/function-01.rst`); it is implied by the term beside it, so
