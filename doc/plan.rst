@@ -454,11 +454,11 @@ gates on spares 10 to 25 um away, for -158.5 ps.
 As built, ``flow/scripts/a1_plan.py`` takes the first form. A NOR2, an AOI22 with its inputs paired and a NAND2 form
 ``|D[5:2]`` from the D pins of the count registers, whose true polarity is the next count, and feed a spare flip-flop on
 an ungated ``clk`` leaf, as are the count registers (the planner checks both). The three gates and the flip-flop come
-from one spare cluster, the one nearest the count's D drivers, since the next count arrives late: spread over three
-clusters, with two hops of about 30 um, they left this D 25.8 ps short at SS (run a1-09). Its QN is ``credit_count[5:2] == 0``. Synthesis folds ``group_free``
-into the gates that read the first flag (an AO211 or OA211 of the flag and the group registers' terms), so an AO22 ORs
-the QN into each such group input of the other polarity, or ANDs its inverse into an input of the same polarity. The
-first flag keeps its A0 path. The second form, on ``ar_space``, is the fallback, and also the reference of the
+from one spare cluster, the one nearest the count's D drivers, since the next count arrives late (run a1-10: 94.9 ps
+to spare at that D at SS). Its QN is ``credit_count[5:2] == 0``. Synthesis folds ``group_free`` into the gates that
+read the first flag (an AO211 or OA211 of the flag and the group registers' terms), so an AO22 ORs the QN into each
+such group input of the other polarity, or ANDs its inverse into an input of the same polarity. The first flag keeps
+its A0 path. The second form, on ``ar_space``, is the fallback, and also the reference of the
 planner's check: the whole cone that ``ar_space`` reaches (flip-flop, clock-gate and SRAM inputs and ports, about 500
 ends) is evaluated on 4,096 random patterns of its 560 to 630 leaves, before the pins are moved and after, with the
 flip-flop's QN taken as ``credit_count[5:2] == 0``, and must equal A0 with ``ar_space`` replaced. A planted fault (one
@@ -509,13 +509,12 @@ interrupt logic do not change. The flag, its clear and its read sit at the bridg
 the block. Where no pin of a net that a change reads or makes lies within 40 um of the gate that reads it, two or four
 spare inverters share the way (a1-01 drew the clear, the written data bit and the flag across the block on x1 spares,
 and missed the slew limit by up to 182 ps on 15 pins). Of the chains whose every hop is at most 55 um (beside the SRAM
-banks the clusters stand up to 51 um apart), the one with the shortest total wire is taken. Chosen by the longest hop
-alone, the flag's chain went 190 um round the west side over the staging, and its wire coupled 3.5 fF onto a row-gate
-enable, 3.1 ps over the slew limit (a1-09); now it runs down the east side. The window reads ``dp_idle`` from the copy
-that A0 already carries from the sequencer to ``run_start``'s D logic, behind an inverter and a buffer, through one
-spare inverter, where a1-09 had a chain of four beside that wire. ``beats_passed[3]`` has an x1 driver and feeds the
-staging's row-gate enables with 65 ps to spare, so the gate that reads it is the free spare nearest that register
-(a1-09's 36 um of new wire there cost 74 ps).
+banks the clusters stand up to 51 um apart), the one with the shortest total wire is taken, so that the flag's chain
+runs down the east side, clear of the staging, whose row-gate enables run close to the slew limit. The window reads
+``dp_idle`` from the copy that A0 already carries from the sequencer to ``run_start``'s D logic, behind an inverter and
+a buffer, through one spare inverter. ``beats_passed[3]`` has an x1 driver and feeds the staging's row-gate enables with
+65 ps to spare (full-10), so the gate that reads it is the free spare nearest that register (a1-10: 35 ps left on those
+enables).
 
 An earlier definition (the next tile not yet complete) set the bit on every start and missed gaps of up to 16 cycles,
 because a tile can be complete while its first strip is still being read (second review, case 3).

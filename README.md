@@ -38,8 +38,7 @@ own worst path, hold +0.7 ps at FF, no slew miss. Both changes are on 29 spare c
 resized, and A1's M1 and cells equal A0's (own check `tests/base_layers.py`: 11 layers compared, none differs). The
 planner (`flow/scripts/a1_plan.py`) builds change 1's count test and its flip-flop inside one spare cluster beside the
 count's D drivers, taps `beats_passed[3]` at the spare nearest that register, reads `dp_idle` from A0's own copy near
-the window, and takes relay chains by their total wire; a1-09, before these changes, missed setup by 25.8 ps and one
-slew limit by 3.1 ps. The frozen check counts each new VIA12 as an M1 change (55), which a metal-only change of this
+the window, and takes relay chains by their total wire (`runs/a1-10.rst`). The frozen check counts each new VIA12 as an M1 change (55), which a metal-only change of this
 A0 cannot avoid (see Open).
 
 ## Release 1.0 (RTL before a660606)
