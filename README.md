@@ -116,7 +116,8 @@ seeds (6,000 runs each, soak-01), found one miss: the tile-to-output figure coun
 last R beat. The interface document and the bench now exclude such a tile, and both soaks then pass. The flow's clock
 report and clock balance stage share one walk of the clock network (`flow/clock_walk.tcl`); the own check
 `tests/clock_check.tcl` keeps its own, so that it shares no code with the flow that it checks. CI runs the flow
-through global placement, legalized without timing repair, and took 13 minutes on a clean clone of 4077161.
+through global placement, legalized without timing repair, and took 18 minutes on a clean clone of 6ec0668 with an
+empty home folder.
 
 Every post-route script in the tree is part of the current flow, so none is kept only for an earlier layout. The
 release 1.0 layout is rebuilt from eabc9e4.
