@@ -104,7 +104,8 @@ In the same make::
 
 Every check but the frozen M1 count passes. The frozen group was run once more on its own afterwards (``signoff run
 signoff/pge_a1.toml --only frozen``, at 629ec5d, with the pending row's figures brought to this run), with the same
-command (1.6d), since its ``tool:`` row was to be tried again; see below.
+command (1.6d), since its ``tool:`` row was to be tried again. It gave ``OPEN frozen 7 of 8 items passed`` with the
+same 55 changes, so the row stays.
 
 Own checks
 ----------
